@@ -51,4 +51,6 @@ export SYNTH_ARGS     = -noabc
 
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_keep.tcl
+
 export SKIP_REPORT_METRICS = 1
