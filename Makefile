@@ -225,7 +225,7 @@ ci:
 	test $$failed -eq 0
 
 ci-signoff:
-	signoff run signoff/ipred.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/ci-signoff
+	signoff run signoff/ipred.toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/ci-signoff
 
 clean:
 	rm -rf $(BUILD)
