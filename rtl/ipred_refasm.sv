@@ -379,8 +379,7 @@ module ipred_refasm
   // The next block is taken while the array still waits for its
   // handshake, and reads the stores from the cycle after it. blk_ready
   // clears only present_valid, so no stall reaches the slots.
-  assign array_free     = !present_valid;
-  assign substitute_now = (state == READY) && (!forward_armed || forward_done) && array_free;
+  assign array_free = !present_valid;
 
   // Too late to forward once A has reached the capture port; B then
   // reads everything from the stores after A has landed
@@ -457,20 +456,25 @@ module ipred_refasm
     end
   end
 
-  // asm_ready is registered from the next state, so the intake sees it
-  // straight from a flip-flop
+  // asm_ready and the substitution are registered from the next state,
+  // so the intake and the slot loads see them straight from flip-flops
+  logic substitute_next;
+
+  assign substitute_next = (state_next == READY) && (!forward_armed_next || forward_done_next) && !present_valid_next;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state         <= IDLE;
-      forward_armed <= 1'b0;
-      forward_done  <= 1'b0;
-      asm_ready     <= 1'b1;
+      state          <= IDLE;
+      forward_armed  <= 1'b0;
+      forward_done   <= 1'b0;
+      asm_ready      <= 1'b1;
+      substitute_now <= 1'b0;
     end else begin
-      state         <= state_next;
-      forward_armed <= forward_armed_next;
-      forward_done  <= forward_done_next;
-      asm_ready     <= (state_next == IDLE)
-                    || ((state_next == READY) && (!forward_armed_next || forward_done_next) && !present_valid_next);
+      state          <= state_next;
+      forward_armed  <= forward_armed_next;
+      forward_done   <= forward_done_next;
+      asm_ready      <= (state_next == IDLE) || substitute_next;
+      substitute_now <= substitute_next;
     end
   end
 
@@ -742,6 +746,9 @@ module ipred_refasm
   logic [1:0]  left_mode [SLOTS];
   logic [1:0]  above_mode [SLOTS];
   logic [1:0]  corner_mode;
+  logic [SLOTS-1:0] left_fill_now;
+  logic [SLOTS-1:0] above_fill_now;
+  logic        corner_fill_now;
   logic [9:0]  left_fill;
   logic [9:0]  above_fill;
   logic [9:0]  corner_fill;
@@ -817,7 +824,7 @@ module ipred_refasm
     logic read_hit;
     logic fill;
     assign read_hit = column_stage_valid[1] && (column_stage_pair[1] == 4'(m / 2)) && !mask_left[m] && !left_clash;
-    assign fill     = substitute_now && (left_mode[m] != MODE_OWN);
+    assign fill     = left_fill_now[m];
 
     always_ff @(posedge clk) begin
       if (fill) begin
@@ -842,7 +849,7 @@ module ipred_refasm
     logic fill;
     assign read_hit = above_return_valid && (above_return_group == 2'(n / 8)) && above_return_mask[n % 8]
                    && !mask_above[n] && !above_clash;
-    assign fill     = substitute_now && (above_mode[n] != MODE_OWN);
+    assign fill     = above_fill_now[n];
 
     always_ff @(posedge clk) begin
       if (fill) begin
@@ -862,7 +869,7 @@ module ipred_refasm
     if (corner_stage_valid) begin
       corner_slot <= b_sb_top ? line_corner_data[9:0] : corner_read_data[9:0];
       corner_flag <= b_sb_top ? line_corner_data[10] : corner_read_data[10];
-    end else if (substitute_now && (corner_mode != MODE_OWN)) begin
+    end else if (corner_fill_now) begin
       corner_slot <= slot_value[SLOTS];
     end
   end
@@ -1016,11 +1023,16 @@ module ipred_refasm
     endcase
   end
 
+  // Each slot's fill is registered beside its mode, so that no single
+  // net enables all the slots
   always_ff @(posedge clk) begin
     for (int m = 0; m < SLOTS; m++) begin
-      left_mode[m]  <= next_left_mode[m];
-      above_mode[m] <= next_above_mode[m];
+      left_mode[m]      <= next_left_mode[m];
+      above_mode[m]     <= next_above_mode[m];
+      left_fill_now[m]  <= substitute_next && (next_left_mode[m] != MODE_OWN);
+      above_fill_now[m] <= substitute_next && (next_above_mode[m] != MODE_OWN);
     end
+    corner_fill_now  <= substitute_next && (next_corner_mode != MODE_OWN);
     corner_mode      <= next_corner_mode;
     left_fill        <= next_left_fill;
     above_fill       <= next_above_fill;
@@ -1252,6 +1264,8 @@ module ipred_refasm
         else $error("refasm: array copy differs from present_valid");
       assert (asm_ready == ((state == IDLE) || ((state == READY) && (!forward_armed || forward_done) && !present_valid)))
         else $error("refasm: registered ready differs from the state");
+      assert (substitute_now == ((state == READY) && (!forward_armed || forward_done) && !present_valid))
+        else $error("refasm: registered substitution differs from the state");
       assert (above_hit_any == (above_hit != '0))
         else $error("refasm: registered hit differs from the hits");
       assert (!(cap_valid && forward_expected) || (bottom_edge == ((rows_left == 3'd0) && (beats_left == 8'd0))))
