@@ -239,9 +239,11 @@ register and its select comes from a register of the angle generator. This
 costs the loop one cycle. The filter works on the span only, with two raw
 samples on each side for its taps. The DC sum tree reads the copy in the
 cycle of the coarse window and works in three stages: sums of the edges in
-parts of eight samples and the plane differences, then the DC total and
-the plane gradients in carry-save form, then the rounding shift and
-division of the DC value and the plane slopes. The corner values (top-
+parts of eight samples, the plane differences and the corner samples for
+every block size, then the choice by block size, the DC total and the
+plane gradients in carry-save form, then the rounding shift and division
+of the DC value and the plane slopes. The block size only selects among
+registers, so no adder waits for it. The corner values (top-
 right, bottom-left and corner) leave after the second stage for the lanes'
 differences at edge 6, and the DC value and the slopes after the third for
 the products at edge 7. For H.264 Intra 8x8, whose DC uses filtered

@@ -92,144 +92,142 @@ module ipred_dcsum
   // first eight samples plus a correction. Every [1 2 1] term rounds
   // on its own, and the low bits it drops depend only on the low bits of
   // its taps.
+  function automatic logic [1:0] dropped(input logic [9:0] first, input logic [9:0] middle, input logic [9:0] last);
+    return 2'(first[1:0] + {middle[0], 1'b0} + last[1:0] + 2'd2);
+  endfunction
+
   logic signed [10:0] top_correction;
   logic signed [10:0] left_correction;
 
+  // Both corner cases are summed in full and picked last, to keep
+  // corner_avail off the adders.
   always_comb begin
-    logic [9:0]         first;
-    logic [9:0]         middle;
-    logic [9:0]         last;
-    logic signed [12:0] top_total;
-    logic signed [12:0] left_total;
+    logic signed [12:0] top_rest;
+    logic signed [12:0] left_rest;
+    logic signed [12:0] top_with_corner;
+    logic signed [12:0] top_without_corner;
+    logic signed [12:0] left_with_corner;
+    logic signed [12:0] left_without_corner;
 
     // linear sums less four times the plain sum of samples 1 to 8
-    top_total  = 13'sd16 + $signed({3'b000, corner_avail ? sample(array_q, 0) : sample(array_q, 1)})
-               - $signed({3'b000, sample(array_q, 1)}) - $signed({3'b000, sample(array_q, 8)})
-               + $signed({3'b000, sample(array_q, 9)});
-    left_total = 13'sd16 + $signed({3'b000, corner_avail ? sample(array_q, 0) : sample(array_q, -1)})
-               - $signed({3'b000, sample(array_q, -1)});
+    top_rest  = 13'sd16 - $signed({3'b000, sample(array_q, 8)}) + $signed({3'b000, sample(array_q, 9)});
+    left_rest = 13'sd16;
 
     // low bits dropped by the rounding of each filtered sample
-    for (int i = 0; i < 8; i++) begin
-      first  = (i == 0 && !corner_avail) ? sample(array_q, 1) : sample(array_q, i);
-      middle = sample(array_q, i + 1);
-      last   = sample(array_q, i + 2);
-      top_total = top_total - $signed({11'd0, 2'(first[1:0] + {middle[0], 1'b0} + last[1:0] + 2'd2)});
-
-      first  = (i == 0 && !corner_avail) ? sample(array_q, -1) : sample(array_q, -i);
-      middle = sample(array_q, -i - 1);
-      last   = (i == 7) ? sample(array_q, -8) : sample(array_q, -i - 2);
-      left_total = left_total - $signed({11'd0, 2'(first[1:0] + {middle[0], 1'b0} + last[1:0] + 2'd2)});
+    for (int i = 1; i < 8; i++) begin
+      top_rest  = top_rest - $signed({11'd0, dropped(sample(array_q, i), sample(array_q, i + 1), sample(array_q, i + 2))});
+      left_rest = left_rest - $signed({11'd0, dropped(sample(array_q, -i), sample(array_q, -i - 1),
+                                                      (i == 7) ? sample(array_q, -8) : sample(array_q, -i - 2))});
     end
 
-    top_correction  = 11'(top_total >>> 2);
-    left_correction = 11'(left_total >>> 2);
+    top_with_corner     = top_rest + $signed({3'b000, sample(array_q, 0)}) - $signed({3'b000, sample(array_q, 1)})
+                        - $signed({11'd0, dropped(sample(array_q, 0), sample(array_q, 1), sample(array_q, 2))});
+    top_without_corner  = top_rest - $signed({11'd0, dropped(sample(array_q, 1), sample(array_q, 1), sample(array_q, 2))});
+    left_with_corner    = left_rest + $signed({3'b000, sample(array_q, 0)}) - $signed({3'b000, sample(array_q, -1)})
+                        - $signed({11'd0, dropped(sample(array_q, 0), sample(array_q, -1), sample(array_q, -2))});
+    left_without_corner = left_rest - $signed({11'd0, dropped(sample(array_q, -1), sample(array_q, -1), sample(array_q, -2))});
+
+    top_correction  = corner_avail ? 11'(top_with_corner >>> 2) : 11'(top_without_corner >>> 2);
+    left_correction = corner_avail ? 11'(left_with_corner >>> 2) : 11'(left_without_corner >>> 2);
   end
 
   // ----------------------------------------------------------------
-  // Plane differences
+  // Plane differences for every half length
   // ----------------------------------------------------------------
-  // Difference x pairs the samples x either side of the edge's middle.
-  // It is kept with 1024 added, so that every weighted row is positive,
-  // and is zero past the half length.
-  logic [10:0] top_difference  [16];
-  logic [10:0] left_difference [16];
-  logic [4:0]  top_half;
-  logic [4:0]  left_half;
+  // Difference x of half length h pairs the samples x either side of h
+  // and is stored at h + x - 3. It is kept with 1024 added, so that every
+  // weighted row is positive. The half length is chosen in stage B.
+  localparam int DIFFERENCES = 30;
 
-  assign top_half  = 5'd2 << 2'(log2_w - 3'd2);
-  assign left_half = 5'd2 << 2'(log2_h - 3'd2);
+  logic [10:0] top_difference  [DIFFERENCES];
+  logic [10:0] left_difference [DIFFERENCES];
 
-  for (genvar x = 1; x <= 16; x++) begin : g_difference
-    logic [9:0] top_far;
-    logic [9:0] top_near;
-    logic [9:0] left_far;
-    logic [9:0] left_near;
-
-    always_comb begin
-      top_far   = '0;
-      top_near  = '0;
-      left_far  = '0;
-      left_near = '0;
-      for (int half = 2; half <= 16; half = half * 2) begin
-        if (x <= half && top_half == 5'(half)) begin
-          top_far  = sample(array_q, half + x);
-          top_near = sample(array_q, half - x);
-        end
-        if (x <= half && left_half == 5'(half)) begin
-          left_far  = sample(array_q, -half - x);
-          left_near = sample(array_q, -half + x);
-        end
-      end
-    end
-
-    assign top_difference[x-1]  = (5'(x) <= top_half) ? {1'b0, top_far} + {1'b0, ~top_near} + 11'd1 : 11'd0;
-    assign left_difference[x-1] = (5'(x) <= left_half) ? {1'b0, left_far} + {1'b0, ~left_near} + 11'd1 : 11'd0;
-  end
-
-  // ----------------------------------------------------------------
-  // Samples at fixed places
-  // ----------------------------------------------------------------
-  logic [9:0]         corner;
-  logic [9:0]         top_right;
-  logic [9:0]         bottom_left;
-  logic [9:0]         near_top [3];
-  logic [9:0]         near_left [3];
-  logic signed [10:0] top_delta;
-  logic signed [10:0] left_delta;
-
-  assign corner     = sample(array_q, 0);
-  assign top_delta  = $signed({1'b0, sample(array_q, 64)}) - $signed({1'b0, corner});
-  assign left_delta = $signed({1'b0, sample(array_q, -64)}) - $signed({1'b0, corner});
-
-  always_comb begin
-    top_right   = sample(array_q, 4);
-    bottom_left = sample(array_q, -4);
-    for (int s = 2; s <= 6; s++) begin
-      if (log2_w == 3'(s)) begin
-        top_right = sample(array_q, 1 << s);
-      end
-      if (log2_h == 3'(s)) begin
-        bottom_left = sample(array_q, -(1 << s));
-      end
-    end
-    for (int j = 0; j < 3; j++) begin
-      near_top[j]  = sample(array_q, 4 + j);
-      near_left[j] = sample(array_q, -4 - j);
-      for (int s = 2; s <= 5; s++) begin
-        if (log2_w == 3'(s)) begin
-          near_top[j]  = sample(array_q, (1 << s) + j);
-          near_left[j] = sample(array_q, -(1 << s) - j);
-        end
-      end
+  for (genvar h = 2; h <= 16; h = h * 2) begin : g_half
+    for (genvar x = 1; x <= h; x++) begin : g_difference
+      assign top_difference[h+x-3]  = {1'b0, sample(array_q, h + x)} + {1'b0, ~sample(array_q, h - x)} + 11'd1;
+      assign left_difference[h+x-3] = {1'b0, sample(array_q, -h - x)} + {1'b0, ~sample(array_q, -h + x)} + 11'd1;
     end
   end
 
-  // planar reads the corner samples one beyond the block, smoothed where the block is
-  logic        strong_allowed;
-  logic [11:0] top_right_value;
-  logic [11:0] bottom_left_value;
+  // ----------------------------------------------------------------
+  // Corner candidates for every block size
+  // ----------------------------------------------------------------
+  // Candidate i belongs to an edge of 4 << i samples: the sample at the
+  // edge's end, the one beyond it and that one smoothed.
+  logic [9:0] end_top     [5];
+  logic [9:0] end_left    [5];
+  logic [9:0] beyond_top  [4];
+  logic [9:0] beyond_left [4];
+  logic [9:0] smooth_top  [4];
+  logic [9:0] smooth_left [4];
+
+  for (genvar i = 0; i < 5; i++) begin : g_end
+    assign end_top[i]  = sample(array_q, 4 << i);
+    assign end_left[i] = sample(array_q, -(4 << i));
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_beyond
+    assign beyond_top[i]  = sample(array_q, (4 << i) + 1);
+    assign beyond_left[i] = sample(array_q, -(4 << i) - 1);
+    assign smooth_top[i]  = 10'(({2'b00, sample(array_q, 4 << i)} + {1'b0, sample(array_q, (4 << i) + 1), 1'b0}
+                                 + {2'b00, sample(array_q, (4 << i) + 2)} + 12'd2) >> 2);
+    assign smooth_left[i] = 10'(({2'b00, sample(array_q, -(4 << i))} + {1'b0, sample(array_q, -(4 << i) - 1), 1'b0}
+                                 + {2'b00, sample(array_q, -(4 << i) - 2)} + 12'd2) >> 2);
+  end
+
+  // ----------------------------------------------------------------
+  // Strong corners
+  // ----------------------------------------------------------------
+  // The ramp sample 64 c + 33 (end - c) + 32 is summed as 31 c + 33 end + 32.
+  logic [9:0]  corner;
   logic [11:0] top_right_strong;
   logic [11:0] bottom_left_strong;
 
-  // The filter reports flat edges for every block, whatever its filter.
-  // Only a block under strong smoothing may take the ramp corners.
-  assign strong_allowed     = (kind == KIND_PLANAR) && (filter_kind == FILTER_STRONG);
-  assign top_right_strong   = {10'(({1'b0, corner, 6'd0} + 17'(20'(top_delta) * 20'sd33) + 17'd32) >> 6), 2'b00};
-  assign bottom_left_strong = {10'(({1'b0, corner, 6'd0} + 17'(20'(left_delta) * 20'sd33) + 17'd32) >> 6), 2'b00};
+  assign corner             = sample(array_q, 0);
+  assign top_right_strong   = {10'(({2'b00, corner, 5'd0} - {7'd0, corner} + {2'b00, sample(array_q, 64), 5'd0}
+                                    + {7'd0, sample(array_q, 64)} + 17'd32) >> 6), 2'b00};
+  assign bottom_left_strong = {10'(({2'b00, corner, 5'd0} - {7'd0, corner} + {2'b00, sample(array_q, -64), 5'd0}
+                                    + {7'd0, sample(array_q, -64)} + 17'd32) >> 6), 2'b00};
+
+  // ----------------------------------------------------------------
+  // Size selects
+  // ----------------------------------------------------------------
+  // Sizes outside the range of a select take its first entry, and the
+  // half length wraps with log2_w, as the sums expect.
+  logic [4:0] end_top_select;
+  logic [4:0] end_left_select;
+  logic [3:0] beyond_select;
+  logic [3:0] half_top_select;
+  logic [3:0] half_left_select;
+  logic       planar;
+  logic       strong_allowed;
 
   always_comb begin
-    top_right_value   = {top_right, 2'b00};
-    bottom_left_value = {bottom_left, 2'b00};
-    if (kind == KIND_PLANAR) begin
-      top_right_value   = {near_top[1], 2'b00};
-      bottom_left_value = {near_left[1], 2'b00};
-      if (const_filtered) begin
-        top_right_value   = {10'(({2'b00, near_top[0]} + {1'b0, near_top[1], 1'b0} + {2'b00, near_top[2]} + 12'd2) >> 2), 2'b00};
-        bottom_left_value = {10'(({2'b00, near_left[0]} + {1'b0, near_left[1], 1'b0} + {2'b00, near_left[2]} + 12'd2) >> 2), 2'b00};
+    end_top_select  = 5'd1;
+    end_left_select = 5'd1;
+    beyond_select   = 4'd1;
+    for (int s = 3; s <= 6; s++) begin
+      if (log2_w == 3'(s)) begin
+        end_top_select = 5'd1 << (s - 2);
+      end
+      if (log2_h == 3'(s)) begin
+        end_left_select = 5'd1 << (s - 2);
+      end
+    end
+    for (int s = 3; s <= 5; s++) begin
+      if (log2_w == 3'(s)) begin
+        beyond_select = 4'd1 << (s - 2);
       end
     end
   end
+
+  assign half_top_select  = 4'd1 << 2'(log2_w - 3'd2);
+  assign half_left_select = 4'd1 << 2'(log2_h - 3'd2);
+
+  // The filter reports flat edges for every block, whatever its filter.
+  // Only a block under strong smoothing may take the ramp corners.
+  assign planar         = (kind == KIND_PLANAR);
+  assign strong_allowed = planar && (filter_kind == FILTER_STRONG);
 
   // ----------------------------------------------------------------
   // DC rounding and divisor
@@ -242,16 +240,20 @@ module ipred_dcsum
   logic       use_top;
   logic       use_left;
   logic       h264_filtered;
+  logic       top_corrected;
+  logic       left_corrected;
   logic [7:0] dc_offset;
   logic [2:0] dc_shift;
 
-  assign small_log2    = (log2_w < log2_h) ? log2_w : log2_h;
-  assign ratio         = (log2_w == log2_h) ? 2'd0
-                       : ((log2_w - log2_h == 3'd1) || (log2_h - log2_w == 3'd1)) ? 2'd1 : 2'd2;
-  assign both_edges    = (dc_mode == DC_SQUARE) || (left_avail && above_avail);
-  assign use_top       = both_edges || above_avail;
-  assign use_left      = both_edges || (!above_avail && left_avail);
-  assign h264_filtered = (format == FMT_H264) && (log2_w == 3'd3) && (dc_mode == DC_AVAIL);
+  assign small_log2     = (log2_w < log2_h) ? log2_w : log2_h;
+  assign ratio          = (log2_w == log2_h) ? 2'd0
+                        : ((log2_w - log2_h == 3'd1) || (log2_h - log2_w == 3'd1)) ? 2'd1 : 2'd2;
+  assign both_edges     = (dc_mode == DC_SQUARE) || (left_avail && above_avail);
+  assign use_top        = both_edges || above_avail;
+  assign use_left       = both_edges || (!above_avail && left_avail);
+  assign h264_filtered  = (format == FMT_H264) && (log2_w == 3'd3) && (dc_mode == DC_AVAIL);
+  assign top_corrected  = use_top && h264_filtered;
+  assign left_corrected = use_left && h264_filtered;
 
   always_comb begin
     dc_offset = 8'd1 << log2_w;
@@ -285,9 +287,7 @@ module ipred_dcsum
   // ----------------------------------------------------------------
   logic [12:0]        top_part_q  [PARTS];
   logic [12:0]        left_part_q [PARTS];
-  logic [10:0]        top_correction_q;
-  logic [10:0]        left_correction_q;
-  logic [7:0]         dc_offset_q;
+  logic signed [12:0] dc_offset_q;
   logic [2:0]         dc_shift_a_q;
   logic               dc_none_a_q;
   logic [1:0]         divisor_a_q;
@@ -295,27 +295,48 @@ module ipred_dcsum
   logic               left_avail_q;
   logic               above_avail_q;
   logic               depth10_a_q;
-  logic [10:0]        top_difference_q  [16];
-  logic [10:0]        left_difference_q [16];
+  logic [10:0]        top_difference_q  [DIFFERENCES];
+  logic [10:0]        left_difference_q [DIFFERENCES];
+  // The half length is registered in four copies, one for every four
+  // differences, to split its fanout. Synthesis keeps the copies apart.
+  (* keep *)
+  logic [15:0]        half_top_select_q;
+  (* keep *)
+  logic [15:0]        half_left_select_q;
   logic [2:0]         log2_w_a_q;
   logic [2:0]         log2_h_a_q;
-  logic [11:0]        top_right_value_q;
-  logic [11:0]        bottom_left_value_q;
+  logic [9:0]         end_top_q     [5];
+  logic [9:0]         end_left_q    [5];
+  logic [9:0]         beyond_top_q  [4];
+  logic [9:0]         beyond_left_q [4];
+  logic [9:0]         smooth_top_q  [4];
+  logic [9:0]         smooth_left_q [4];
+  logic [4:0]         end_top_select_q;
+  logic [4:0]         end_left_select_q;
+  logic [3:0]         beyond_select_q;
+  logic               planar_q;
+  logic               filtered_q;
   logic [11:0]        top_right_strong_q;
   logic [11:0]        bottom_left_strong_q;
   logic               strong_allowed_q;
-  logic [10:0]        plane_a_q;
   logic [9:0]         corner_a_q;
 
-  // parts outside the used edges are cleared here, away from the sum
+  // Parts outside the used edges are cleared here, away from the sum. An
+  // H.264 Intra 8x8 edge is 8 wide, so its corrections take the top parts
+  // 2 and 3, which it leaves clear, with 1024 added to make them positive.
   always_ff @(posedge clk) begin
     for (int k = 0; k < PARTS; k++) begin
       top_part_q[k]  <= (use_top && (1 << log2_w) >= part_last(k)) ? top_part[k] : 13'd0;
       left_part_q[k] <= (use_left && (1 << log2_h) >= part_last(k)) ? left_part[k] : 13'd0;
     end
-    top_correction_q     <= (use_top && h264_filtered) ? top_correction : 11'd0;
-    left_correction_q    <= (use_left && h264_filtered) ? left_correction : 11'd0;
-    dc_offset_q          <= dc_offset;
+    if (top_corrected) begin
+      top_part_q[2] <= {2'b00, ~top_correction[10], top_correction[9:0]};
+    end
+    if (left_corrected) begin
+      top_part_q[3] <= {2'b00, ~left_correction[10], left_correction[9:0]};
+    end
+    dc_offset_q          <= $signed({5'd0, dc_offset}) - (top_corrected ? 13'sd1024 : 13'sd0)
+                          - (left_corrected ? 13'sd1024 : 13'sd0);
     dc_shift_a_q         <= dc_shift;
     dc_none_a_q          <= !both_edges && !above_avail && !left_avail;
     divisor_a_q          <= (dc_mode == DC_AV1 && both_edges) ? ratio : 2'd0;
@@ -323,18 +344,32 @@ module ipred_dcsum
     left_avail_q         <= left_avail;
     above_avail_q        <= above_avail;
     depth10_a_q          <= depth10;
-    for (int x = 0; x < 16; x++) begin
-      top_difference_q[x]  <= top_difference[x];
-      left_difference_q[x] <= left_difference[x];
+    for (int d = 0; d < DIFFERENCES; d++) begin
+      top_difference_q[d]  <= top_difference[d];
+      left_difference_q[d] <= left_difference[d];
     end
+    half_top_select_q    <= {4{half_top_select}};
+    half_left_select_q   <= {4{half_left_select}};
     log2_w_a_q           <= log2_w;
     log2_h_a_q           <= log2_h;
-    top_right_value_q    <= top_right_value;
-    bottom_left_value_q  <= bottom_left_value;
+    for (int i = 0; i < 5; i++) begin
+      end_top_q[i]  <= end_top[i];
+      end_left_q[i] <= end_left[i];
+    end
+    for (int i = 0; i < 4; i++) begin
+      beyond_top_q[i]  <= beyond_top[i];
+      beyond_left_q[i] <= beyond_left[i];
+      smooth_top_q[i]  <= smooth_top[i];
+      smooth_left_q[i] <= smooth_left[i];
+    end
+    end_top_select_q     <= end_top_select;
+    end_left_select_q    <= end_left_select;
+    beyond_select_q      <= beyond_select;
+    planar_q             <= planar;
+    filtered_q           <= planar && const_filtered;
     top_right_strong_q   <= top_right_strong;
     bottom_left_strong_q <= bottom_left_strong;
     strong_allowed_q     <= strong_allowed;
-    plane_a_q            <= 11'(bottom_left) + 11'(top_right);
     corner_a_q           <= corner;
   end
 
@@ -348,7 +383,7 @@ module ipred_dcsum
   logic [17:0] dc_sum;
 
   always_comb begin
-    dc_sum = 18'(dc_offset_q) + 18'($signed(top_correction_q)) + 18'($signed(left_correction_q));
+    dc_sum = 18'(dc_offset_q);
     for (int k = 0; k < PARTS; k++) begin
       dc_sum = dc_sum + 18'(top_part_q[k]) + 18'(left_part_q[k]);
     end
@@ -357,43 +392,70 @@ module ipred_dcsum
   // ----------------------------------------------------------------
   // H.264 chroma DC for the two 4x4 blocks of the beat
   // ----------------------------------------------------------------
-  logic [9:0]  half;
-  logic [9:0]  chroma_dc [2];
-  logic        lower_half;
-  logic [11:0] chroma_left;
+  // Both halves are worked out and row_first picks one last, because it
+  // arrives late in this stage.
+  logic [9:0] half;
+  logic [9:0] chroma_dc [2];
+  logic [9:0] chroma_half_dc [2][2];
 
-  assign half        = depth10_a_q ? 10'd512 : 10'd128;
-  assign lower_half  = row_first[2];
-  assign chroma_left = 12'(lower_half ? left_part_q[1] : left_part_q[0]);
+  assign half = depth10_a_q ? 10'd512 : 10'd128;
 
-  for (genvar i = 0; i < 2; i++) begin : g_chroma
-    logic [11:0] top;
-    logic        both_sides;
+  for (genvar lower = 0; lower < 2; lower++) begin : g_chroma_half
+    logic [11:0] chroma_left;
 
-    assign top        = 12'(top_part_q[i]);
-    assign both_sides = (i == 0) ? !lower_half : lower_half;
+    assign chroma_left = 12'((lower == 1) ? left_part_q[1] : left_part_q[0]);
 
-    always_comb begin
-      chroma_dc[i] = half;
-      if (both_sides) begin
-        if (left_avail_q && above_avail_q) begin
-          chroma_dc[i] = 10'((13'(top) + 13'(chroma_left) + 13'd4) >> 3);
-        end else if (left_avail_q) begin
-          chroma_dc[i] = 10'((chroma_left + 12'd2) >> 2);
-        end else if (above_avail_q) begin
-          chroma_dc[i] = 10'((top + 12'd2) >> 2);
+    for (genvar i = 0; i < 2; i++) begin : g_chroma
+      logic [11:0] top;
+
+      assign top = 12'(top_part_q[i]);
+
+      always_comb begin
+        chroma_half_dc[lower][i] = half;
+        if (i == lower) begin
+          if (left_avail_q && above_avail_q) begin
+            chroma_half_dc[lower][i] = 10'((13'(top) + 13'(chroma_left) + 13'd4) >> 3);
+          end else if (left_avail_q) begin
+            chroma_half_dc[lower][i] = 10'((chroma_left + 12'd2) >> 2);
+          end else if (above_avail_q) begin
+            chroma_half_dc[lower][i] = 10'((top + 12'd2) >> 2);
+          end
+        end else if (i == 1) begin
+          if (above_avail_q) begin
+            chroma_half_dc[lower][i] = 10'((top + 12'd2) >> 2);
+          end else if (left_avail_q) begin
+            chroma_half_dc[lower][i] = 10'((chroma_left + 12'd2) >> 2);
+          end
+        end else begin
+          if (left_avail_q) begin
+            chroma_half_dc[lower][i] = 10'((chroma_left + 12'd2) >> 2);
+          end else if (above_avail_q) begin
+            chroma_half_dc[lower][i] = 10'((top + 12'd2) >> 2);
+          end
         end
-      end else if (i == 1) begin
-        if (above_avail_q) begin
-          chroma_dc[i] = 10'((top + 12'd2) >> 2);
-        end else if (left_avail_q) begin
-          chroma_dc[i] = 10'((chroma_left + 12'd2) >> 2);
-        end
-      end else begin
-        if (left_avail_q) begin
-          chroma_dc[i] = 10'((chroma_left + 12'd2) >> 2);
-        end else if (above_avail_q) begin
-          chroma_dc[i] = 10'((top + 12'd2) >> 2);
+      end
+    end
+  end
+
+  assign chroma_dc[0] = row_first[2] ? chroma_half_dc[1][0] : chroma_half_dc[0][0];
+  assign chroma_dc[1] = row_first[2] ? chroma_half_dc[1][1] : chroma_half_dc[0][1];
+
+  // ----------------------------------------------------------------
+  // Plane differences of the block's half length
+  // ----------------------------------------------------------------
+  logic [10:0] top_row_difference  [16];
+  logic [10:0] left_row_difference [16];
+
+  always_comb begin
+    for (int x = 1; x <= 16; x++) begin
+      top_row_difference[x-1]  = '0;
+      left_row_difference[x-1] = '0;
+      for (int j = 0; j < 4; j++) begin
+        if (x <= (2 << j)) begin
+          top_row_difference[x-1]  = top_row_difference[x-1]
+                                   | (half_top_select_q[(x-1)/4*4 + j] ? top_difference_q[(2 << j) + x - 3] : 11'd0);
+          left_row_difference[x-1] = left_row_difference[x-1]
+                                   | (half_left_select_q[(x-1)/4*4 + j] ? left_difference_q[(2 << j) + x - 3] : 11'd0);
         end
       end
     end
@@ -461,8 +523,8 @@ module ipred_dcsum
 
     if (level == 0) begin : g_rows
       for (genvar r = 0; r < ROWS; r++) begin : g_row
-        assign h_row[r] = WIDTH'(top_difference_q[row_difference(r) - 1]) << row_shift(r);
-        assign v_row[r] = WIDTH'(left_difference_q[row_difference(r) - 1]) << row_shift(r);
+        assign h_row[r] = WIDTH'(top_row_difference[row_difference(r) - 1]) << row_shift(r);
+        assign v_row[r] = WIDTH'(left_row_difference[row_difference(r) - 1]) << row_shift(r);
       end
     end else begin : g_reduce
       localparam int ABOVE = rows_after(level - 1);
@@ -502,38 +564,117 @@ module ipred_dcsum
   assign gradient_v_carry = g_level[LEVELS].v_row[1];
 
   // ----------------------------------------------------------------
-  // Planar corners after the flatness test
+  // Planar and plane corners
   // ----------------------------------------------------------------
+  logic [9:0]  end_top_value;
+  logic [9:0]  end_left_value;
+  logic [9:0]  beyond_top_value;
+  logic [9:0]  beyond_left_value;
+  logic [11:0] top_right_value;
+  logic [11:0] bottom_left_value;
   logic        use_strong;
   logic [11:0] top_right_chosen;
   logic [11:0] bottom_left_chosen;
 
+  always_comb begin
+    end_top_value     = '0;
+    end_left_value    = '0;
+    beyond_top_value  = '0;
+    beyond_left_value = '0;
+    for (int i = 0; i < 5; i++) begin
+      end_top_value  = end_top_value | (end_top_select_q[i] ? end_top_q[i] : 10'd0);
+      end_left_value = end_left_value | (end_left_select_q[i] ? end_left_q[i] : 10'd0);
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (beyond_select_q[i]) begin
+        beyond_top_value  = beyond_top_value | (filtered_q ? smooth_top_q[i] : beyond_top_q[i]);
+        beyond_left_value = beyond_left_value | (filtered_q ? smooth_left_q[i] : beyond_left_q[i]);
+      end
+    end
+  end
+
+  // planar reads the corner samples one beyond the block, smoothed where the block is
+  assign top_right_value    = {planar_q ? beyond_top_value : end_top_value, 2'b00};
+  assign bottom_left_value  = {planar_q ? beyond_left_value : end_left_value, 2'b00};
   assign use_strong         = strong_allowed_q && strong_flat;
-  assign top_right_chosen   = use_strong ? top_right_strong_q : top_right_value_q;
-  assign bottom_left_chosen = use_strong ? bottom_left_strong_q : bottom_left_value_q;
+  assign top_right_chosen   = use_strong ? top_right_strong_q : top_right_value;
+  assign bottom_left_chosen = use_strong ? bottom_left_strong_q : bottom_left_value;
+
+  // ----------------------------------------------------------------
+  // Slope constants and cases
+  // ----------------------------------------------------------------
+  // The slope of a size is (factor x gradient + rounding) >> shift, with
+  // the factors 13, 17, 5 and 11. The offset of 1024 in every difference
+  // adds 512 h (h + 1) to the weighted sum of half length h, which is
+  // taken back with the rounding.
+  function automatic logic signed [25:0] slope_constant(input int size);
+    int half_length;
+    int factor;
+    int rounding;
+    half_length = 2 << ((size - 2) & 3);
+    case (size)
+      2:       begin factor = 13; rounding = 2;   end
+      3:       begin factor = 17; rounding = 16;  end
+      4:       begin factor = 5;  rounding = 32;  end
+      default: begin factor = 11; rounding = 512; end
+    endcase
+    return 26'(rounding - factor * 512 * half_length * (half_length + 1));
+  endfunction
+
+  // one-hot case of a size code: 4, 8, 16, and every other code
+  function automatic logic [3:0] slope_case(input logic [2:0] size);
+    case (size)
+      3'd2:    slope_case = 4'b0001;
+      3'd3:    slope_case = 4'b0010;
+      3'd4:    slope_case = 4'b0100;
+      default: slope_case = 4'b1000;
+    endcase
+  endfunction
+
+  // separate copies for the four scaled rows of a slope
+  function automatic logic [11:0] scale_copies(input logic [3:0] slope);
+    return {slope[3], slope[0], slope, slope[3], slope[0], slope};
+  endfunction
+
+  logic signed [25:0] slope_constants [8];
+
+  for (genvar z = 0; z < 8; z++) begin : g_slope_constant
+    assign slope_constants[z] = slope_constant(z);
+  end
 
   // ----------------------------------------------------------------
   // Stage B registers
   // ----------------------------------------------------------------
-  logic [17:0]      dc_sum_q;
-  logic [2:0]       dc_shift_q;
-  logic             dc_none_q;
-  logic [1:0]       divisor_q;
-  logic             chroma_q;
-  logic [9:0]       half_q;
-  logic [9:0]       chroma_dc_q [2];
-  logic [WIDTH-1:0] gradient_h_sum_q;
-  logic [WIDTH-1:0] gradient_h_carry_q;
-  logic [WIDTH-1:0] gradient_v_sum_q;
-  logic [WIDTH-1:0] gradient_v_carry_q;
-  logic [2:0]       log2_w_q;
-  logic [2:0]       log2_h_q;
-  logic             parity_b_q;
-  logic [10:0]      plane_a_b_q;
+  // The one-hot selects of stage C are registered in copies, each serving
+  // one group of bits, to split their fanout. Synthesis keeps them apart.
+  logic [17:0]        dc_sum_q;
+  (* keep *)
+  logic [15:0]        dc_shift_q;
+  logic               dc_none_q;
+  logic [1:0]         divisor_q;
+  logic               chroma_q;
+  logic [9:0]         half_q;
+  logic [9:0]         chroma_dc_q [2];
+  logic [WIDTH-1:0]   gradient_h_sum_q;
+  logic [WIDTH-1:0]   gradient_h_carry_q;
+  logic [WIDTH-1:0]   gradient_v_sum_q;
+  logic [WIDTH-1:0]   gradient_v_carry_q;
+  (* keep *)
+  logic [3:0]         slope_w_q;
+  (* keep *)
+  logic [3:0]         slope_h_q;
+  (* keep *)
+  logic [11:0]        scale_w_q;
+  (* keep *)
+  logic [11:0]        scale_h_q;
+  logic signed [25:0] slope_constant_w_q;
+  logic signed [25:0] slope_constant_h_q;
+  logic               parity_b_q;
+  logic [10:0]        plane_a_b_q;
 
   always_ff @(posedge clk) begin
     dc_sum_q           <= dc_sum;
-    dc_shift_q         <= dc_shift_a_q;
+    dc_shift_q         <= {2{8'd1 << dc_shift_a_q}};
     dc_none_q          <= dc_none_a_q;
     divisor_q          <= divisor_a_q;
     chroma_q           <= chroma_a_q;
@@ -544,12 +685,16 @@ module ipred_dcsum
     gradient_h_carry_q <= gradient_h_carry;
     gradient_v_sum_q   <= gradient_v_sum;
     gradient_v_carry_q <= gradient_v_carry;
-    log2_w_q           <= log2_w_a_q;
-    log2_h_q           <= log2_h_a_q;
+    slope_w_q          <= slope_case(log2_w_a_q);
+    slope_h_q          <= slope_case(log2_h_a_q);
+    scale_w_q          <= scale_copies(slope_case(log2_w_a_q));
+    scale_h_q          <= scale_copies(slope_case(log2_h_a_q));
+    slope_constant_w_q <= slope_constants[log2_w_a_q];
+    slope_constant_h_q <= slope_constants[log2_h_a_q];
     top_right_q        <= top_right_chosen;
     bottom_left_q      <= bottom_left_chosen;
     parity_b_q         <= top_right_chosen[2] ^ bottom_left_chosen[2];
-    plane_a_b_q        <= plane_a_q;
+    plane_a_b_q        <= 11'(end_left_value) + 11'(end_top_value);
     corner_q           <= {corner_a_q, 2'b00};
   end
 
@@ -564,7 +709,13 @@ module ipred_dcsum
   logic [12:0] dc_reduced;
   logic [9:0]  dc;
 
-  assign dc_reduced = 13'(dc_sum_q >> dc_shift_q);
+  always_comb begin
+    dc_reduced = '0;
+    for (int k = 0; k < 8; k++) begin
+      dc_reduced[6:0]  = dc_reduced[6:0] | (dc_shift_q[k] ? 7'(dc_sum_q >> k) : 7'd0);
+      dc_reduced[12:7] = dc_reduced[12:7] | (dc_shift_q[8 + k] ? 6'(dc_sum_q >> (k + 7)) : 6'd0);
+    end
+  end
 
   always_comb begin
     case (divisor_q)
@@ -580,34 +731,9 @@ module ipred_dcsum
   // ----------------------------------------------------------------
   // Plane slopes
   // ----------------------------------------------------------------
-  // The slope of a size is (factor x gradient + rounding) >> shift, with
-  // the factors 13, 17, 5 and 11. The offset of 1024 in every difference
-  // adds 512 h (h + 1) to the weighted sum of half length h, which is
-  // taken back with the rounding.
-  // constant of each size code, rounding less the offsets of the differences
-  function automatic logic signed [25:0] slope_constant(input int size);
-    int half_length;
-    int factor;
-    int rounding;
-    half_length = 2 << ((size - 2) & 3);
-    case (size)
-      2:       begin factor = 13; rounding = 2;   end
-      3:       begin factor = 17; rounding = 16;  end
-      4:       begin factor = 5;  rounding = 32;  end
-      default: begin factor = 11; rounding = 512; end
-    endcase
-    return 26'(rounding - factor * 512 * half_length * (half_length + 1));
-  endfunction
-
-  logic signed [25:0] slope_constants [8];
-
-  for (genvar z = 0; z < 8; z++) begin : g_slope_constant
-    assign slope_constants[z] = slope_constant(z);
-  end
-
   function automatic logic signed [14:0] plane_slope(input logic [WIDTH-1:0] sum, input logic [WIDTH-1:0] carry,
-                                                     input logic [2:0] size);
-    logic signed [25:0] constant;
+                                                     input logic [11:0] scale, input logic [3:0] slope,
+                                                     input logic signed [25:0] constant);
     logic [25:0]        sum_high;
     logic [25:0]        sum_middle;
     logic [25:0]        carry_high;
@@ -615,40 +741,15 @@ module ipred_dcsum
     logic signed [25:0] scaled;
 
     // sum and carry are scaled apart, so that their carry joins the rest
-    constant = slope_constants[size];
-    case (size)
-      3'd2: begin
-        sum_high     = 26'(sum) << 3;
-        sum_middle   = 26'(sum) << 2;
-        carry_high   = 26'(carry) << 3;
-        carry_middle = 26'(carry) << 2;
-      end
-      3'd3: begin
-        sum_high     = 26'(sum) << 4;
-        sum_middle   = 26'd0;
-        carry_high   = 26'(carry) << 4;
-        carry_middle = 26'd0;
-      end
-      3'd4: begin
-        sum_high     = 26'(sum) << 2;
-        sum_middle   = 26'd0;
-        carry_high   = 26'(carry) << 2;
-        carry_middle = 26'd0;
-      end
-      default: begin
-        sum_high     = 26'(sum) << 3;
-        sum_middle   = 26'(sum) << 1;
-        carry_high   = 26'(carry) << 3;
-        carry_middle = 26'(carry) << 1;
-      end
-    endcase
-    scaled = $signed(sum_high + sum_middle + 26'(sum) + carry_high + carry_middle + 26'(carry) + constant);
-    case (size)
-      3'd2:    plane_slope = 15'(scaled >>> 2);
-      3'd3:    plane_slope = 15'(scaled >>> 5);
-      3'd4:    plane_slope = 15'(scaled >>> 6);
-      default: plane_slope = 15'(scaled >>> 10);
-    endcase
+    sum_high     = (scale[0] ? 26'(sum) << 3 : 26'd0) | (scale[1] ? 26'(sum) << 4 : 26'd0)
+                 | (scale[2] ? 26'(sum) << 2 : 26'd0) | (scale[3] ? 26'(sum) << 3 : 26'd0);
+    sum_middle   = (scale[4] ? 26'(sum) << 2 : 26'd0) | (scale[5] ? 26'(sum) << 1 : 26'd0);
+    carry_high   = (scale[6] ? 26'(carry) << 3 : 26'd0) | (scale[7] ? 26'(carry) << 4 : 26'd0)
+                 | (scale[8] ? 26'(carry) << 2 : 26'd0) | (scale[9] ? 26'(carry) << 3 : 26'd0);
+    carry_middle = (scale[10] ? 26'(carry) << 2 : 26'd0) | (scale[11] ? 26'(carry) << 1 : 26'd0);
+    scaled       = $signed(sum_high + sum_middle + 26'(sum) + carry_high + carry_middle + 26'(carry) + constant);
+    plane_slope  = (slope[0] ? 15'(scaled >>> 2) : 15'd0) | (slope[1] ? 15'(scaled >>> 5) : 15'd0)
+                 | (slope[2] ? 15'(scaled >>> 6) : 15'd0) | (slope[3] ? 15'(scaled >>> 10) : 15'd0);
   endfunction
 
   // ----------------------------------------------------------------
@@ -657,8 +758,8 @@ module ipred_dcsum
   always_ff @(posedge clk) begin
     dc_first_q    <= chroma_q ? {chroma_dc_q[0], 2'b00} : {dc, 2'b00};
     dc_second_q   <= chroma_q ? {chroma_dc_q[1], 2'b00} : {dc, 2'b00};
-    plane_b_q     <= plane_slope(gradient_h_sum_q, gradient_h_carry_q, log2_w_q);
-    plane_c_q     <= plane_slope(gradient_v_sum_q, gradient_v_carry_q, log2_h_q);
+    plane_b_q     <= plane_slope(gradient_h_sum_q, gradient_h_carry_q, scale_w_q, slope_w_q, slope_constant_w_q);
+    plane_c_q     <= plane_slope(gradient_v_sum_q, gradient_v_carry_q, scale_h_q, slope_h_q, slope_constant_h_q);
     plane_extra_q <= $signed({5'd0, plane_a_b_q, 4'd0}) + 20'sd16;
     parity_q      <= parity_b_q;
   end
