@@ -780,9 +780,11 @@ module ipred_recon
   // ----------------------------------------------------------------
   // Read data assembly
   // ----------------------------------------------------------------
-  logic       fetch_valid;
-  logic [1:0] fetch_layout;
+  logic       fetch_first;
   logic       fetch_second;
+  logic       fetch_push;
+  logic       fetch_wide;
+  logic       fetch_medium;
   logic [1:0] fetch_macro [4];
   logic [1:0] issue_layout;
   logic       issue_second;
@@ -794,11 +796,17 @@ module ipred_recon
   logic       read_push;
   beat_t      read_beat;
 
+  // The loads and selects of the returning data are decoded as the read
+  // is issued, because each of them drives a whole beat
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fetch_valid <= 1'b0;
+      fetch_first  <= 1'b0;
+      fetch_second <= 1'b0;
+      fetch_push   <= 1'b0;
     end else begin
-      fetch_valid <= read_enable_q;
+      fetch_first  <= read_enable_q && issue_layout == 2'd2 && !issue_second;
+      fetch_second <= read_enable_q && issue_layout == 2'd2 && issue_second;
+      fetch_push   <= read_enable_q && !(issue_layout == 2'd2 && !issue_second);
     end
   end
 
@@ -812,8 +820,8 @@ module ipred_recon
       end
     end
     if (read_enable_q) begin
-      fetch_layout     <= issue_layout;
-      fetch_second     <= issue_second;
+      fetch_wide       <= issue_layout == 2'd2;
+      fetch_medium     <= issue_layout == 2'd1;
       for (int i = 0; i < 4; i++) begin
         fetch_macro[i] <= issue_macro[i];
       end
@@ -828,7 +836,7 @@ module ipred_recon
 
   // Left halves of a 16-wide row pair
   always_ff @(posedge clk) begin
-    if (fetch_valid && fetch_layout == 2'd2 && !fetch_second) begin
+    if (fetch_first) begin
       for (int i = 0; i < 4; i++) begin
         first_half[i] <= fetch_square[i];
       end
@@ -837,7 +845,7 @@ module ipred_recon
 
   // Right half of the pair's second row
   always_ff @(posedge clk) begin
-    if (fetch_valid && fetch_layout == 2'd2 && fetch_second) begin
+    if (fetch_second) begin
       for (int c = 0; c < 8; c++) begin
         second_row[RESID_BITS*c +: RESID_BITS] <= fetch_square[c/2][RESID_BITS*(2 + c%2) +: RESID_BITS];
       end
@@ -848,15 +856,14 @@ module ipred_recon
     if (!rst_n) begin
       second_row_pending <= 1'b0;
     end else begin
-      second_row_pending <= fetch_valid && fetch_layout == 2'd2 && fetch_second;
+      second_row_pending <= fetch_second;
     end
   end
 
+  assign read_push = second_row_pending || fetch_push;
+
   always_comb begin
-    read_push = 1'b0;
-    read_beat = '0;
     if (second_row_pending) begin
-      read_push = 1'b1;
       for (int c = 0; c < 16; c++) begin
         if (c < 8) begin
           read_beat[RESID_BITS*c +: RESID_BITS] = first_half[c/2][RESID_BITS*(2 + c%2) +: RESID_BITS];
@@ -864,90 +871,86 @@ module ipred_recon
           read_beat[RESID_BITS*c +: RESID_BITS] = second_row[RESID_BITS*(c - 8) +: RESID_BITS];
         end
       end
+    end else if (fetch_wide) begin
+      for (int c = 0; c < 16; c++) begin
+        if (c < 8) begin
+          read_beat[RESID_BITS*c +: RESID_BITS] = first_half[c/2][RESID_BITS*(c%2) +: RESID_BITS];
+        end else begin
+          read_beat[RESID_BITS*c +: RESID_BITS] = fetch_square[c/2 - 4][RESID_BITS*(c%2) +: RESID_BITS];
+        end
+      end
+    end else if (fetch_medium) begin
+      for (int s = 0; s < 16; s++) begin
+        read_beat[RESID_BITS*s +: RESID_BITS] = fetch_square[(s%8)/2][RESID_BITS*(2*(s/8) + s%2) +: RESID_BITS];
+      end
     end else begin
-      case (fetch_layout)
-        2'd2: begin
-          read_push = fetch_valid && fetch_second;
-          for (int c = 0; c < 16; c++) begin
-            if (c < 8) begin
-              read_beat[RESID_BITS*c +: RESID_BITS] = first_half[c/2][RESID_BITS*(c%2) +: RESID_BITS];
-            end else begin
-              read_beat[RESID_BITS*c +: RESID_BITS] = fetch_square[c/2 - 4][RESID_BITS*(c%2) +: RESID_BITS];
-            end
-          end
-        end
-        2'd1: begin
-          read_push = fetch_valid;
-          for (int s = 0; s < 16; s++) begin
-            read_beat[RESID_BITS*s +: RESID_BITS] = fetch_square[(s%8)/2][RESID_BITS*(2*(s/8) + s%2) +: RESID_BITS];
-          end
-        end
-        default: begin
-          read_push = fetch_valid;
-          for (int s = 0; s < 16; s++) begin
-            read_beat[RESID_BITS*s +: RESID_BITS] = fetch_square[2*((s/4)/2) + (s%4)/2][RESID_BITS*(2*((s/4)%2) + s%2) +: RESID_BITS];
-          end
-        end
-      endcase
+      for (int s = 0; s < 16; s++) begin
+        read_beat[RESID_BITS*s +: RESID_BITS] = fetch_square[2*((s/4)/2) + (s%4)/2][RESID_BITS*(2*((s/4)%2) + s%2) +: RESID_BITS];
+      end
     end
   end
 
   // ----------------------------------------------------------------
   // Residual beats in output order
   // ----------------------------------------------------------------
-  // The head of the queue is a register of its own, so that the add
-  // starts from a register. The three places behind it fill only while
-  // the head is held.
-  localparam int BACK_DEPTH = READY_DEPTH - 1;
+  // Four places behind a one-hot read pointer. A pop moves only the
+  // pointer and the count, so the fire of a beat never reaches the
+  // loads of the places. A place is written only once its beat has
+  // left, because the reads are issued against the free places.
+  // Every group of four lanes keeps its own copy of the pointer, so
+  // that each copy selects 48 bits.
+  localparam int GROUPS = LANES / 4;
+  localparam int GROUP_BITS = 4 * RESID_BITS;
 
-  beat_t      ready_beats [BACK_DEPTH];
-  logic [1:0] ready_write;
-  logic [1:0] ready_read;
-  logic [1:0] ready_count;
-  beat_t      ready_head;
-  logic       ready_head_valid;
-  logic       ready_head_valid_next;
-  logic       head_free;
-  logic       head_from_back;
-  logic       push_back;
+  beat_t                  ready_beats [READY_DEPTH];
+  logic [1:0]             ready_write;
+  (* keep *) logic [GROUPS-1:0][READY_DEPTH-1:0] ready_read;
+  logic [2:0]             ready_count;
+  logic [2:0]             ready_count_next;
+  beat_t                  ready_head;
+  logic                   ready_head_valid;
+  logic                   ready_head_valid_next;
 
-  function automatic logic [1:0] next_place(input logic [1:0] place);
-    next_place = (place == 2'(BACK_DEPTH - 1)) ? 2'd0 : place + 2'd1;
-  endfunction
-
-  assign head_free      = ready_pop || !ready_head_valid;
-  assign head_from_back = head_free && ready_count != 2'd0;
-  assign push_back      = read_push && !(head_free && ready_count == 2'd0);
-
-  assign ready_head_valid_next = head_free ? (ready_count != 2'd0 || read_push) : 1'b1;
+  assign ready_count_next      = ready_count + 3'(read_push) - 3'(ready_pop);
+  assign ready_head_valid_next = ready_count_next != 3'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_write      <= '0;
-      ready_read       <= '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        ready_read[g] <= READY_DEPTH'(1);
+      end
       ready_count      <= '0;
       ready_head_valid <= 1'b0;
     end else begin
-      if (push_back) begin
-        ready_write <= next_place(ready_write);
+      if (read_push) begin
+        ready_write <= ready_write + 2'd1;
       end
-      if (head_from_back) begin
-        ready_read <= next_place(ready_read);
+      if (ready_pop) begin
+        for (int g = 0; g < GROUPS; g++) begin
+          ready_read[g] <= {ready_read[g][READY_DEPTH-2:0], ready_read[g][READY_DEPTH-1]};
+        end
       end
-      ready_count      <= ready_count + 2'(push_back) - 2'(head_from_back);
+      ready_count      <= ready_count_next;
       ready_head_valid <= ready_head_valid_next;
     end
   end
 
-  // The place at the write pointer is written whenever it is free, so
-  // that the write enable does not wait for the read data. A beat that
-  // goes straight to the head is written there too, and not counted.
   always_ff @(posedge clk) begin
-    if (ready_count != 2'(BACK_DEPTH)) begin
-      ready_beats[ready_write] <= read_beat;
+    for (int e = 0; e < READY_DEPTH; e++) begin
+      if (read_push && ready_write == 2'(e)) begin
+        ready_beats[e] <= read_beat;
+      end
     end
-    if (head_free) begin
-      ready_head <= (ready_count != 2'd0) ? ready_beats[ready_read] : read_beat;
+  end
+
+  always_comb begin
+    ready_head = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int e = 0; e < READY_DEPTH; e++) begin
+        ready_head[GROUP_BITS*g +: GROUP_BITS] = ready_head[GROUP_BITS*g +: GROUP_BITS]
+                                               | (ready_beats[e][GROUP_BITS*g +: GROUP_BITS] & {GROUP_BITS{ready_read[g][e]}});
+      end
     end
   end
 
