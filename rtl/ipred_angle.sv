@@ -933,6 +933,34 @@ module ipred_angle
   // ----------------------------------------------------------------
   // Helpers
   // ----------------------------------------------------------------
+  function automatic logic in_span(input logic signed [10:0] value);
+    in_span = (value >= 11'sd0) && (value <= 11'sd39);
+  endfunction
+
+  function automatic int trailing_zeros(input int value);
+    int count;
+    count = 0;
+    while (value != 0 && value % 2 == 0) begin
+      value = value / 2;
+      count++;
+    end
+    return count;
+  endfunction
+
+  // Three operands to two, so that a sum of several takes one carry chain
+  typedef struct packed {
+    logic signed [20:0] sum;
+    logic signed [20:0] carry;
+  } pair_t;
+
+  function automatic pair_t compress(input logic signed [20:0] x, input logic signed [20:0] y,
+                                     input logic signed [20:0] z);
+    pair_t result;
+    result.sum   = x ^ y ^ z;
+    result.carry = ((x & y) | (x & z) | (y & z)) <<< 1;
+    return result;
+  endfunction
+
   typedef struct packed {
     logic signed [10:0] first;
     logic signed [10:0] second;
@@ -1522,7 +1550,6 @@ module ipred_angle
   logic signed [20:0] down_a;
   logic signed [20:0] down_l;
   logic signed [20:0] last_a;
-  logic signed [20:0] last_l;
   logic signed [12:0] down_step;
   logic signed [12:0] last_step;
   logic signed [20:0] across_a;
@@ -1550,10 +1577,8 @@ module ipred_angle
   always_comb begin
     if (params_q.shape == SHAPE_MAIN_V) begin
       down_l = value_l_q + side_shift(down_step[3:0], minus_inverse_q, minus_inverse3_q);
-      last_l = value_l_q + side_shift(last_step[3:0], minus_inverse_q, minus_inverse3_q);
     end else begin
       down_l = value_l_q + down_l_step_q;
-      last_l = value_l_q + last_l_step_q;
     end
   end
 
@@ -1604,20 +1629,16 @@ module ipred_angle
   beat_t              line1_q;
   beat_t              line2_q;
   beat_t              line3_q;
-  logic signed [20:0] line1_a_last_q;
-  logic signed [20:0] line1_l_last_q;
 
   always_ff @(posedge clk) begin
     if (take) begin
-      line3_q        <= take_beat[1];
-      line2_q        <= take_beat[2];
-      line1_q        <= take_beat[3];
+      line3_q <= take_beat[1];
+      line2_q <= take_beat[2];
+      line1_q <= take_beat[3];
     end else if (step) begin
-      line3_q        <= line2_q;
-      line2_q        <= line1_q;
-      line1_q        <= lead_beat;
-      line1_a_last_q <= last_a;
-      line1_l_last_q <= last_l;
+      line3_q <= line2_q;
+      line2_q <= line1_q;
+      line1_q <= lead_beat;
     end
   end
 
@@ -1657,41 +1678,64 @@ module ipred_angle
     end
   end
 
+  // Corner positions are summed as the lead beat moves into the line, so
+  // the corner stage starts from registers. They are loaded only by a step,
+  // which leaves the corners of beat 3 unset; its base comes from the table.
+  logic signed [20:0] last_side;
+  logic signed [20:0] corner_a_q [4];
+  logic signed [20:0] corner_l_q [4];
+  logic signed [20:0] corner_b_q [4];
+
+  assign last_side = (params_q.shape == SHAPE_MAIN_V) ? side_shift(last_step[3:0], minus_inverse_q, minus_inverse3_q)
+                                                      : last_l_step_q;
+
+  for (genvar c = 0; c < 4; c++) begin : g_corner_sum
+    localparam bit RIGHT = (c % 2) == 1;
+    localparam bit LAST  = c >= 2;
+
+    logic signed [20:0] row_value;
+    logic signed [12:0] split_whole;
+    pair_t              a_pair;
+    pair_t              l_pair;
+    pair_t              column_pair;
+    pair_t              b_pair;
+    logic signed [20:0] a_sum;
+
+    // corners 0 and 1 on the first row, 2 and 3 on the last; 1 and 3 on the right
+    assign row_value = LAST ? last_a : value_a_q;
+    assign a_pair    = compress(value_a_q, LAST ? last_a_step_q : 21'sd0, RIGHT ? corner_a_step_q : 21'sd0);
+    assign a_sum     = a_pair.sum + a_pair.carry;
+
+    // AVS2 two-sided rows count from the column, and their column step is
+    // one whole sample, so only the whole part moves.
+    assign split_whole = $signed({7'd0, lead_x_q, 4'd1}) + (RIGHT ? corner_a_step_q[20:8] : 13'sd0)
+                       - row_value[20:8];
+
+    assign l_pair      = compress(value_l_q, LAST ? last_side : 21'sd0, RIGHT ? corner_l_step_q : 21'sd0);
+    assign column_pair = compress(l_pair.sum, l_pair.carry, corner_column_q[c % 2][lead_x_q[0]]);
+    assign b_pair      = compress(column_pair.sum, column_pair.carry, params_q.b1_delta);
+
+    always_ff @(posedge clk) begin
+      if (step) begin
+        corner_a_q[c] <= params_q.split_floor ? {split_whole, row_value[7:0]} : a_sum;
+        corner_l_q[c] <= column_pair.sum + column_pair.carry;
+        corner_b_q[c] <= b_pair.sum + b_pair.carry;
+      end
+    end
+  end
+
   logic signed [10:0] corner_first_q  [4];
   logic signed [10:0] corner_second_q [4];
   logic               corner_both_q   [4];
 
   for (genvar c = 0; c < 4; c++) begin : g_corner
-    logic signed [20:0] row_a;
-    logic signed [20:0] row_l;
-    logic signed [20:0] pa;
-    logic signed [20:0] pl;
-    logic signed [20:0] column;
-    place_t             q;
+    place_t q;
 
-    // corners 0 and 1 on the first row, 2 and 3 on the last; 1 and 3 on the right
-    always_comb begin
-      if (c < 2) begin
-        row_a = params_q.split_floor ? (split(line1_q.a_value) + $signed({7'd0, line1_q.x0 + 6'd1, 8'd0}))
-                                     : line1_q.a_value;
-        row_l = line1_q.l_value;
-      end else begin
-        row_a = params_q.split_floor ? (split(line1_a_last_q) + $signed({7'd0, line1_q.x0 + 6'd1, 8'd0}))
-                                     : line1_a_last_q;
-        row_l = line1_l_last_q;
-      end
-    end
-
-
-    assign column = corner_column_q[c % 2][line1_q.x0[4]];
-
-    assign pa = row_a + (((c % 2) == 1) ? corner_a_step_q : 21'sd0);
-    assign pl = row_l + (((c % 2) == 1) ? corner_l_step_q : 21'sd0) + column;
-    assign q  = place(params_q.shape, pa, pl, pl + params_q.b1_delta,
-                      params_q.a_invert, params_q.l_invert, params_q.a_double, params_q.l_double,
-                      params_q.a_next, params_q.l_next, 1'b0, 11'sd0, 11'sd0,
-                      params_q.high_clamp, 11'(params_q.high_limit), 11'(params_q.high_value),
-                      params_q.low_clamp, 11'(params_q.low_limit), 11'(params_q.low_value));
+    assign q = place(params_q.shape, corner_a_q[c], corner_l_q[c], corner_b_q[c],
+                     params_q.a_invert, params_q.l_invert, params_q.a_double, params_q.l_double,
+                     params_q.a_next, params_q.l_next, 1'b0, 11'sd0, 11'sd0,
+                     params_q.high_clamp, 11'(params_q.high_limit), 11'(params_q.high_value),
+                     params_q.low_clamp, 11'(params_q.low_limit), 11'(params_q.low_value));
 
     always_ff @(posedge clk) begin
       if (step) begin
@@ -1841,20 +1885,31 @@ module ipred_angle
 
   logic signed [20:0] relative_a [4];
   logic signed [20:0] relative_l [4];
+  logic signed [20:0] absolute_side [4];
+  logic               side_from_l;
+
+  // the side whose absolute position decides the source and the clamp
+  assign side_from_l = (params_q.shape == SHAPE_TWO_SIDED) || (params_q.shape == SHAPE_L);
 
   for (genvar r = 0; r < 4; r++) begin : g_relative
     logic signed [20:0] lane_a;
     logic signed [20:0] lane_l;
     logic signed [20:0] side_step;
+    logic signed [20:0] absolute_a;
+    logic signed [20:0] absolute_l;
 
     // lanes add their index times the step, so the row start is taken back
     assign lane_a    = 21'(r) * tile_a_step_q;
     assign lane_l    = 21'(r) * tile_l_step_q;
     assign side_step = (params_q.shape == SHAPE_MAIN_V) ? 21'sd0 : params_q.l_step_y;
 
-    assign relative_a[r] = a_row(params_q, s0_beat, 2'(r)) - lane_a - a_offset;
-    assign relative_l[r] = s0_beat.l_value + side_shift(4'(s0_crossed[r]), minus_inverse_q, minus_inverse3_q)
-                         + 21'(r) * side_step - lane_l - l_offset;
+    assign absolute_a = a_row(params_q, s0_beat, 2'(r)) - lane_a;
+    assign absolute_l = s0_beat.l_value + side_shift(4'(s0_crossed[r]), minus_inverse_q, minus_inverse3_q)
+                      + 21'(r) * side_step - lane_l;
+
+    assign relative_a[r]    = absolute_a - a_offset;
+    assign relative_l[r]    = absolute_l - l_offset;
+    assign absolute_side[r] = side_from_l ? absolute_l : absolute_a;
   end
 
   // odd multiples of the column steps
@@ -1879,6 +1934,46 @@ module ipred_angle
   assign l_times[6] = (params_q.l_step_x <<< 4) - l_times[1];
   assign l_times[7] = (params_q.l_step_x <<< 4) - params_q.l_step_x;
 
+  // Side term of every lane, with the projected column of the beat resolved
+  // here, so that the lane stage starts from registers.
+  logic [1:0]         column_choice;
+  logic signed [20:0] lane_side [LANES];
+  logic signed [20:0] side_times [8];
+
+  // column of the lane for each tile shape: 4 wide, 8 wide, 16 wide left, 16 wide right
+  assign column_choice = (tile_w_log2 == 3'd2) ? 2'd0 : (tile_w_log2 == 3'd3) ? 2'd1
+                       : s0_x0[4] ? 2'd3 : 2'd2;
+
+  for (genvar k = 0; k < 8; k++) begin : g_side_times
+    assign side_times[k] = side_from_l ? l_times[k] : a_times[k];
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_side
+    localparam int SHIFT = trailing_zeros(l);
+    localparam int ODD   = (l >> SHIFT) / 2;
+
+    logic signed [20:0] projection;
+
+    always_comb begin
+      projection = 21'sd0;
+      for (int m = 0; m < 7; m++) begin
+        for (int c = 0; c < 4; c++) begin
+          if (params_q.column_code == 3'(m) && column_choice == 2'(c)) begin
+            projection = column_term(3'(m), (c == 0) ? (l % 4) : (c == 1) ? (l % 8) : (c == 2) ? l : l + 16);
+          end
+        end
+      end
+    end
+
+    // Only the horizontal modes with a projected side have a column term,
+    // and their side step is zero, so the term replaces the multiple.
+    if (l == 0) begin : g_first
+      assign lane_side[l] = projection;
+    end else begin : g_other
+      assign lane_side[l] = (params_q.column_code == 3'd7) ? (l_times[ODD] <<< SHIFT) : projection;
+    end
+  end
+
   // clamped taps of the beat
   logic signed [10:0] clamp_first;
   logic signed [10:0] clamp_second;
@@ -1892,7 +1987,6 @@ module ipred_angle
   // ----------------------------------------------------------------
   typedef struct packed {
     logic signed [20:0] b1_delta;
-    logic [2:0]         column_code;
     logic               a_invert;
     logic               l_invert;
     logic               a_double;
@@ -1905,12 +1999,12 @@ module ipred_angle
 
   lane_params_t       lane_q;
   logic signed [20:0] a_times_q [8];
-  logic signed [20:0] l_times_q [8];
+  logic signed [20:0] side_times_q [8];
+  logic signed [20:0] lane_side_q [LANES];
   logic signed [20:0] rel_a_q [4];
   logic signed [20:0] rel_l_q [4];
-  logic signed [10:0] threshold_a_q;
-  logic signed [10:0] threshold_l_q;
-  logic signed [10:0] clamp_limit_q;
+  logic signed [20:0] absolute_side_q [4];
+  logic signed [9:0]  clamp_limit_q;
   logic [5:0]         clamp_first_q;
   logic [5:0]         clamp_second_q;
   logic               clamp_first_fits_q;
@@ -1936,13 +2030,14 @@ module ipred_angle
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < 4; r++) begin
-      rel_a_q[r] <= relative_a[r];
-      rel_l_q[r] <= relative_l[r];
+      rel_a_q[r]         <= relative_a[r];
+      rel_l_q[r]         <= relative_l[r];
+      absolute_side_q[r] <= absolute_side[r];
     end
     a_times_q           <= a_times;
-    l_times_q           <= l_times;
+    side_times_q        <= side_times;
+    lane_side_q         <= lane_side;
     lane_q.b1_delta     <= params_q.b1_delta;
-    lane_q.column_code  <= params_q.column_code;
     lane_q.a_invert     <= params_q.a_invert;
     lane_q.l_invert     <= params_q.l_invert;
     lane_q.a_double     <= params_q.a_double;
@@ -1951,9 +2046,7 @@ module ipred_angle
     lane_q.l_next       <= params_q.l_next;
     lane_q.high_clamp   <= params_q.high_clamp;
     lane_q.low_clamp    <= params_q.low_clamp;
-    threshold_a_q       <= params_q.a_double ? -11'(s0_half_base) : -11'(issue_base);
-    threshold_l_q       <= params_q.l_double ? -11'(s0_half_base) : -11'(issue_base);
-    clamp_limit_q       <= (params_q.high_clamp ? 11'(params_q.high_limit) : 11'(params_q.low_limit)) - 11'(issue_base);
+    clamp_limit_q       <= params_q.high_clamp ? params_q.high_limit : params_q.low_limit;
     clamp_first_q       <= 6'(clamp_first);
     clamp_second_q      <= 6'(clamp_second);
     clamp_first_fits_q  <= in_span(clamp_first);
@@ -1984,20 +2077,6 @@ module ipred_angle
   assign taps_used   = (s1_kind != KIND_DC) && (s1_kind != KIND_HORIZONTAL) && (s1_kind != KIND_PLANE)
                     && (s1_kind != KIND_SMOOTH_H) && (s1_kind != KIND_ZERO);
 
-  function automatic logic in_span(input logic signed [10:0] value);
-    in_span = (value >= 11'sd0) && (value <= 11'sd39);
-  endfunction
-
-  function automatic int trailing_zeros(input int value);
-    int count;
-    count = 0;
-    while (value != 0 && value % 2 == 0) begin
-      value = value / 2;
-      count++;
-    end
-    return count;
-  endfunction
-
   logic [4:0]  lane_fraction [LANES];
   logic        lane_fits [LANES];
   logic [5:0]  lane_offset0 [LANES];
@@ -2008,24 +2087,24 @@ module ipred_angle
     localparam int ODD   = (l >> SHIFT) / 2;
 
     logic [1:0]         row;
-    logic [1:0]         column_choice;
-    logic signed [20:0] projection;
     logic signed [20:0] lane_a;
     logic signed [20:0] lane_l;
+    logic signed [20:0] lane_x;
+    pair_t              pb_pair;
     logic signed [20:0] pa;
     logic signed [20:0] pl;
     logic signed [20:0] pb;
+    logic signed [20:0] px;
     logic signed [12:0] whole_a;
     logic signed [12:0] whole_l;
     logic signed [12:0] whole_b;
+    logic signed [12:0] whole_x;
     logic [4:0]         fraction_a;
     logic [4:0]         fraction_l;
     logic signed [10:0] tap_a;
     logic signed [10:0] tap_l;
     logic signed [10:0] next_a;
     logic signed [10:0] next_l;
-    logic signed [13:0] side_distance;
-    logic signed [11:0] clamp_distance;
     logic               use_a;
     logic [1:0]         second_side;
     logic               high;
@@ -2039,40 +2118,30 @@ module ipred_angle
 
     assign row = 2'(l >> lane_tile_w);
 
-    // column of the lane for each tile shape: 4 wide, 8 wide, 16 wide left, 16 wide right
-    assign column_choice = (lane_tile_w == 3'd2) ? 2'd0 : (lane_tile_w == 3'd3) ? 2'd1
-                         : s1_x0[4] ? 2'd3 : 2'd2;
-
-    always_comb begin
-      projection = 21'sd0;
-      for (int m = 0; m < 7; m++) begin
-        for (int c = 0; c < 4; c++) begin
-          if (lane_q.column_code == 3'(m) && column_choice == 2'(c)) begin
-            projection = column_term(3'(m), (c == 0) ? (l % 4) : (c == 1) ? (l % 8) : (c == 2) ? l : l + 16);
-          end
-        end
-      end
-    end
-
-    // Lane index times the column step, from the shared odd multiples. Only
-    // the horizontal modes with a projected side have a column term, and
-    // their side step is zero, so the term replaces the multiple.
     if (l == 0) begin : g_first
       assign lane_a = 21'sd0;
-      assign lane_l = projection;
+      assign lane_x = 21'sd0;
     end else begin : g_other
       assign lane_a = a_times_q[ODD] <<< SHIFT;
-      assign lane_l = (lane_q.column_code == 3'd7) ? (l_times_q[ODD] <<< SHIFT) : projection;
+      assign lane_x = side_times_q[ODD] <<< SHIFT;
     end
+
+    assign lane_l  = lane_side_q[l];
+    assign pb_pair = compress(rel_l_q[row], lane_l, lane_q.b1_delta);
 
     assign pa = rel_a_q[row] + lane_a;
     assign pl = rel_l_q[row] + lane_l;
-    assign pb = rel_l_q[row] + lane_l + lane_q.b1_delta;
+    assign pb = pb_pair.sum + pb_pair.carry;
+
+    // The deciding side is added again without the span base, so that its
+    // whole part is the distance from the corner with no subtraction after.
+    assign px = absolute_side_q[row] + lane_x;
 
     // candidates on both sides
     assign whole_a    = pa >>> 8;
     assign whole_l    = pl >>> 8;
     assign whole_b    = pb >>> 8;
+    assign whole_x    = px >>> 8;
     assign fraction_a = pa[7:3] ^ {5{lane_q.a_invert}};
     assign fraction_l = pl[7:3] ^ {5{lane_q.l_invert}};
     assign tap_a      = lane_q.a_double ? {whole_a[9:0], parity_q} : 11'(whole_a);
@@ -2080,16 +2149,12 @@ module ipred_angle
     assign next_a     = tap_a + 11'(lane_q.a_next);
     assign next_l     = tap_l + 11'(lane_q.l_next);
 
-    // one difference for every side decision
-    assign side_distance = (s1_shape == SHAPE_TWO_SIDED) ? 14'(whole_l) - 14'(threshold_l_q)
-                                                         : 14'(whole_a) - 14'(threshold_a_q);
-
     always_comb begin
       case (s1_shape)
         SHAPE_L:                   use_a = 1'b0;
-        SHAPE_ZONE2, SHAPE_MAIN_V: use_a = side_distance >= 14'sd0;
-        SHAPE_NEAR, SHAPE_MAIN_H:  use_a = side_distance <= 14'sd0;
-        SHAPE_TWO_SIDED:           use_a = side_distance >= 14'sd0;
+        SHAPE_ZONE2, SHAPE_MAIN_V: use_a = whole_x >= 13'sd0;
+        SHAPE_NEAR, SHAPE_MAIN_H:  use_a = whole_x <= 13'sd0;
+        SHAPE_TWO_SIDED:           use_a = whole_x >= 13'sd0;
         default:                   use_a = 1'b1;
       endcase
     end
@@ -2097,18 +2162,17 @@ module ipred_angle
     // projected side of the main reference: 0 main, 1 side, 2 next side sample
     always_comb begin
       case (s1_shape)
-        SHAPE_MAIN_V: second_side = (side_distance >= -14'sd1) ? 2'd0 : 2'd2;
-        SHAPE_MAIN_H: second_side = (side_distance <= 14'sd1) ? 2'd0 : 2'd2;
+        SHAPE_MAIN_V: second_side = (whole_x >= -13'sd1) ? 2'd0 : 2'd2;
+        SHAPE_MAIN_H: second_side = (whole_x <= 13'sd1) ? 2'd0 : 2'd2;
         default:      second_side = use_a ? 2'd0 : 2'd1;
       endcase
     end
 
-    // Clamps come only with one-sided shapes, and never both in one block,
-    // so the side is known from the shape.
-    assign clamp_distance = ((s1_shape == SHAPE_L) ? 12'(tap_l) : 12'(tap_a)) - 12'(clamp_limit_q);
-    assign high           = lane_q.high_clamp && (clamp_distance >= 12'sd0);
-    assign low            = lane_q.low_clamp && (clamp_distance <= 12'sd0);
-    assign clamped        = high || low;
+    // Clamps come only with one-sided shapes on whole-sample positions, and
+    // never both in one block, so the clamped tap is the deciding side's.
+    assign high    = lane_q.high_clamp && (whole_x >= 13'(clamp_limit_q));
+    assign low     = lane_q.low_clamp && (whole_x <= 13'(clamp_limit_q));
+    assign clamped = high || low;
 
     assign first    = use_a ? tap_a : tap_l;
     assign second   = (second_side == 2'd0) ? next_a : (second_side == 2'd1) ? next_l : 11'(whole_b);
