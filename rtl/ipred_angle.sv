@@ -1686,8 +1686,19 @@ module ipred_angle
   logic signed [20:0] corner_l_q [4];
   logic signed [20:0] corner_b_q [4];
 
-  assign last_side = (params_q.shape == SHAPE_MAIN_V) ? side_shift(last_step[3:0], minus_inverse_q, minus_inverse3_q)
-                                                      : last_l_step_q;
+  // Block flags of the corner sums, kept apart from the shape register,
+  // which fans out to every stage.
+  (* keep *) logic corner_main_v_q;
+  (* keep *) logic corner_split_q;
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      corner_main_v_q <= (decoded.shape == SHAPE_MAIN_V);
+      corner_split_q  <= decoded.split_floor;
+    end
+  end
+
+  assign last_side = corner_main_v_q ? side_shift(last_step[3:0], minus_inverse_q, minus_inverse3_q) : last_l_step_q;
 
   for (genvar c = 0; c < 4; c++) begin : g_corner_sum
     localparam bit RIGHT = (c % 2) == 1;
@@ -1696,8 +1707,9 @@ module ipred_angle
     logic signed [20:0] row_value;
     logic signed [12:0] split_whole;
     pair_t              a_pair;
+    pair_t              early_pair;
+    pair_t              early_b_pair;
     pair_t              l_pair;
-    pair_t              column_pair;
     pair_t              b_pair;
     logic signed [20:0] a_sum;
 
@@ -1711,14 +1723,16 @@ module ipred_angle
     assign split_whole = $signed({7'd0, lead_x_q, 4'd1}) + (RIGHT ? corner_a_step_q[20:8] : 13'sd0)
                        - row_value[20:8];
 
-    assign l_pair      = compress(value_l_q, LAST ? last_side : 21'sd0, RIGHT ? corner_l_step_q : 21'sd0);
-    assign column_pair = compress(l_pair.sum, l_pair.carry, corner_column_q[c % 2][lead_x_q[0]]);
-    assign b_pair      = compress(column_pair.sum, column_pair.carry, params_q.b1_delta);
+    // the side shift of the last row comes late, so it enters last
+    assign early_pair   = compress(value_l_q, RIGHT ? corner_l_step_q : 21'sd0, corner_column_q[c % 2][lead_x_q[0]]);
+    assign early_b_pair = compress(early_pair.sum, early_pair.carry, params_q.b1_delta);
+    assign l_pair       = compress(early_pair.sum, early_pair.carry, LAST ? last_side : 21'sd0);
+    assign b_pair       = compress(early_b_pair.sum, early_b_pair.carry, LAST ? last_side : 21'sd0);
 
     always_ff @(posedge clk) begin
       if (step) begin
-        corner_a_q[c] <= params_q.split_floor ? {split_whole, row_value[7:0]} : a_sum;
-        corner_l_q[c] <= column_pair.sum + column_pair.carry;
+        corner_a_q[c] <= corner_split_q ? {split_whole, row_value[7:0]} : a_sum;
+        corner_l_q[c] <= l_pair.sum + l_pair.carry;
         corner_b_q[c] <= b_pair.sum + b_pair.carry;
       end
     end
@@ -2020,6 +2034,25 @@ module ipred_angle
   logic               s1_depth10;
   logic [2:0]         s1_tile_w;
 
+  // The row of every lane is registered in copies, one for each operand
+  // it selects, so that no select net serves all sixteen lanes. Lanes 0
+  // to 3 always read row 0. Synthesis keeps the copies apart.
+  (* keep *) logic [2*LANES-1:0] row_a_select_q;
+  (* keep *) logic [2*LANES-1:0] row_l_select_q;
+  (* keep *) logic [2*LANES-1:0] row_x_select_q;
+
+  for (genvar l = 4; l < LANES; l++) begin : g_row_select
+    always_ff @(posedge clk) begin
+      row_a_select_q[2*l +: 2] <= 2'(l >> tile_w_log2);
+      row_l_select_q[2*l +: 2] <= 2'(l >> tile_w_log2);
+      row_x_select_q[2*l +: 2] <= 2'(l >> tile_w_log2);
+    end
+  end
+
+  assign row_a_select_q[7:0] = '0;
+  assign row_l_select_q[7:0] = '0;
+  assign row_x_select_q[7:0] = '0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
@@ -2070,10 +2103,8 @@ module ipred_angle
   // ----------------------------------------------------------------
   // Lane taps
   // ----------------------------------------------------------------
-  logic [2:0]  lane_tile_w;
   logic        taps_used;
 
-  assign lane_tile_w = s1_tile_w;
   assign taps_used   = (s1_kind != KIND_DC) && (s1_kind != KIND_HORIZONTAL) && (s1_kind != KIND_PLANE)
                     && (s1_kind != KIND_SMOOTH_H) && (s1_kind != KIND_ZERO);
 
@@ -2086,7 +2117,9 @@ module ipred_angle
     localparam int SHIFT = trailing_zeros(l);
     localparam int ODD   = (l >> SHIFT) / 2;
 
-    logic [1:0]         row;
+    logic [1:0]         row_a;
+    logic [1:0]         row_l;
+    logic [1:0]         row_x;
     logic signed [20:0] lane_a;
     logic signed [20:0] lane_l;
     logic signed [20:0] lane_x;
@@ -2116,7 +2149,9 @@ module ipred_angle
     logic               first_fits;
     logic               second_fits;
 
-    assign row = 2'(l >> lane_tile_w);
+    assign row_a = row_a_select_q[2*l +: 2];
+    assign row_l = row_l_select_q[2*l +: 2];
+    assign row_x = row_x_select_q[2*l +: 2];
 
     if (l == 0) begin : g_first
       assign lane_a = 21'sd0;
@@ -2127,15 +2162,15 @@ module ipred_angle
     end
 
     assign lane_l  = lane_side_q[l];
-    assign pb_pair = compress(rel_l_q[row], lane_l, lane_q.b1_delta);
+    assign pb_pair = compress(rel_l_q[row_l], lane_l, lane_q.b1_delta);
 
-    assign pa = rel_a_q[row] + lane_a;
-    assign pl = rel_l_q[row] + lane_l;
+    assign pa = rel_a_q[row_a] + lane_a;
+    assign pl = rel_l_q[row_l] + lane_l;
     assign pb = pb_pair.sum + pb_pair.carry;
 
     // The deciding side is added again without the span base, so that its
     // whole part is the distance from the corner with no subtraction after.
-    assign px = absolute_side_q[row] + lane_x;
+    assign px = absolute_side_q[row_x] + lane_x;
 
     // candidates on both sides
     assign whole_a    = pa >>> 8;
@@ -2203,7 +2238,6 @@ module ipred_angle
   logic [2:0]         s2_log2_h;
   logic [1:0]         s2_dc_mode;
   logic               s2_depth10;
-  logic [5:0]         s2_x0;
   logic [5:0]         s2_y0;
   logic [4:0]         s2_fraction [LANES];
   logic [LANES-1:0]   s2_fits;
@@ -2224,7 +2258,6 @@ module ipred_angle
     s2_log2_h  <= s1_log2_h;
     s2_dc_mode <= s1_dc_mode;
     s2_depth10 <= s1_depth10;
-    s2_x0      <= s1_x0;
     s2_y0      <= s1_y0;
     for (int l = 0; l < LANES; l++) begin
       s2_fraction[l]          <= lane_fraction[l];
@@ -2235,47 +2268,82 @@ module ipred_angle
   end
 
   // ----------------------------------------------------------------
+  // Lane places and table weights, taken in the filter stage
+  // ----------------------------------------------------------------
+  // Every lane gets its own copy of the kind, its own place in the tile
+  // and its smooth weight as registers, so that the weight stage starts
+  // from lane registers. Synthesis keeps the kind copies apart.
+  (* keep *) logic [4*LANES-1:0] s2_kind_lane;
+  (* keep *) logic [15:0]        s2_kind_row;
+  logic [1:0]                    s2_row [LANES];
+  logic [3:0]                    s2_column [LANES];
+  logic [5:0]                    s2_x [LANES];
+  logic [7:0]                    s2_wx [LANES];
+  logic [7:0]                    s2_wy [4];
+  logic [9:0]                    s2_cross [LANES];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_place
+    logic [1:0] row;
+    logic [3:0] column;
+    logic [5:0] x;
+    logic [5:0] y;
+
+    assign row    = 2'(l >> s1_tile_w);
+    assign column = 4'(l) & ((4'd1 << s1_tile_w) - 4'd1);
+    assign x      = s1_x0 + 6'(column);
+    assign y      = s1_y0 + 6'(row);
+
+    // Only the bilinear mode reads the product, and its blocks are at most
+    // 32 wide and tall.
+    always_ff @(posedge clk) begin
+      s2_kind_lane[4*l +: 4] <= s1_kind;
+      s2_row[l]              <= row;
+      s2_column[l]           <= column;
+      s2_x[l]                <= x;
+      s2_wx[l]               <= smooth_weight(s1_log2_w, {s1_x0[5:4], column});
+      s2_cross[l]            <= 10'(x[4:0]) * 10'(y[4:0]);
+    end
+  end
+
+  for (genvar r = 0; r < 4; r++) begin : g_place_row
+    always_ff @(posedge clk) begin
+      s2_kind_row[4*r +: 4] <= s1_kind;
+      s2_wy[r]              <= smooth_weight(s1_log2_h, {s1_y0[5:2], 2'(s1_y0[1:0] + 2'(r))});
+    end
+  end
+
+  // ----------------------------------------------------------------
   // Lane weights
   // ----------------------------------------------------------------
-  logic [2:0] weight_tile_w;
   logic [6:0] width2;
   logic [6:0] height2;
   logic [5:0] x_centre;
   logic [5:0] y_centre;
   logic [1:0] shift;
-  logic [7:0] smooth_x [16];
-  logic [7:0] smooth_y [4];
 
-  assign weight_tile_w = tile_log2(s2_log2_w);
-  assign width2        = 7'd1 << s2_log2_w;
-  assign height2       = 7'd1 << s2_log2_h;
-  assign x_centre      = 6'(width2 >> 1) - 6'd1;
-  assign y_centre      = 6'(height2 >> 1) - 6'd1;
+  assign width2   = 7'd1 << s2_log2_w;
+  assign height2  = 7'd1 << s2_log2_h;
+  assign x_centre = 6'(width2 >> 1) - 6'd1;
+  assign y_centre = 6'(height2 >> 1) - 6'd1;
 
   // bilinear shift taken into its weights, which stay below 33
   assign shift = (s2_kind == KIND_BILINEAR) ? 2'(s2_log2_w - 3'd2) : 2'd0;
-
-  for (genvar j = 0; j < 16; j++) begin : g_smooth_x
-    assign smooth_x[j] = smooth_weight(s2_log2_w, {s2_x0[5:4], 4'(j)});
-  end
-
-  for (genvar j = 0; j < 4; j++) begin : g_smooth_y
-    assign smooth_y[j] = smooth_weight(s2_log2_h, {s2_y0[5:2], 2'(j)});
-  end
 
   // row parts of the weights
   logic signed [9:0] row_weight0 [4];
   logic signed [9:0] row_weight3 [4];
 
   for (genvar r = 0; r < 4; r++) begin : g_row_weight
+    logic [3:0]  kind;
     logic [5:0]  y;
     logic [7:0]  wy;
     logic [7:0]  distance;
     logic [9:0]  plane_weight;
     logic        plane_negative;
 
+    assign kind           = s2_kind_row[4*r +: 4];
     assign y              = s2_y0 + 6'(r);
-    assign wy             = smooth_y[2'(s2_y0[1:0]) + 2'(r)];
+    assign wy             = s2_wy[r];
     assign distance       = (y > y_centre) ? 8'(y - y_centre) : 8'(y_centre - y);
     assign plane_negative = (y < y_centre);
     assign plane_weight   = plane_negative ? -10'(distance) : 10'(distance);
@@ -2283,7 +2351,7 @@ module ipred_angle
     always_comb begin
       row_weight0[r] = 10'sd0;
       row_weight3[r] = 10'sd0;
-      case (s2_kind)
+      case (kind)
         KIND_DC: begin
           row_weight3[r] = 10'sd32;
         end
@@ -2324,13 +2392,12 @@ module ipred_angle
   logic signed [9:0] weight2 [LANES];
   logic signed [9:0] weight3 [LANES];
   logic [1:0]        constant_select [LANES];
-  logic [9:0]        product_xy [LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : g_weight
+    logic [3:0] kind;
     logic [1:0] row;
     logic [3:0] column;
     logic [5:0] x;
-    logic [5:0] y;
     logic [4:0] f;
     logic [7:0] wx;
     logic       left;
@@ -2338,28 +2405,24 @@ module ipred_angle
     logic [9:0] plane_weight;
     logic       plane_negative;
 
-    assign row            = 2'(l >> weight_tile_w);
-    assign column         = 4'(l) & ((4'd1 << weight_tile_w) - 4'd1);
-    assign x              = s2_x0 + 6'(column);
-    assign y              = s2_y0 + 6'(row);
+    assign kind           = s2_kind_lane[4*l +: 4];
+    assign row            = s2_row[l];
+    assign column         = s2_column[l];
+    assign x              = s2_x[l];
     assign f              = s2_fraction[l];
-    assign wx             = smooth_x[column];
+    assign wx             = s2_wx[l];
     assign left           = (x == 6'd0);
     assign distance       = (x > x_centre) ? 8'(x - x_centre) : 8'(x_centre - x);
     assign plane_negative = (x < x_centre);
     assign plane_weight   = plane_negative ? -10'(distance) : 10'(distance);
 
-    // Only the bilinear mode reads the product, and its blocks are at most
-    // 32 wide and tall.
-    assign product_xy[l] = 10'(x[4:0]) * 10'(y[4:0]);
-
     always_comb begin
-      weight0[l] = (s2_kind == KIND_ANGULAR) ? $signed(10'(6'd32 - 6'(f))) : row_weight0[row];
+      weight0[l] = (kind == KIND_ANGULAR) ? $signed(10'(6'd32 - 6'(f))) : row_weight0[row];
       weight1[l] = 10'sd0;
       weight2[l] = 10'sd0;
       weight3[l] = row_weight3[row];
       constant_select[l] = 2'd0;
-      case (s2_kind)
+      case (kind)
         KIND_ANGULAR: begin
           weight1[l] = $signed(10'(f));
         end
@@ -2445,9 +2508,9 @@ module ipred_angle
       s3_weight1[l*10 +: 10]       <= weight1[l];
       s3_weight2[l*10 +: 10]       <= weight2[l];
       s3_weight3[l*10 +: 10]       <= weight3[l];
-      s3_row_select[l*2 +: 2]      <= 2'(l >> weight_tile_w);
+      s3_row_select[l*2 +: 2]      <= s2_row[l];
       s3_constant_select[l*2 +: 2] <= constant_select[l];
-      s3_cross[l*10 +: 10]         <= product_xy[l];
+      s3_cross[l*10 +: 10]         <= s2_cross[l];
     end
   end
 
