@@ -89,46 +89,46 @@ module ipred_dcsum
   // H.264 Intra 8x8 DC over the filtered edge
   // ----------------------------------------------------------------
   // The eight filtered samples of an edge sum to the plain sum of its
-  // first eight samples plus a correction. Every [1 2 1] term rounds
-  // on its own, and the low bits it drops depend only on the low bits of
-  // its taps.
+  // first eight samples plus a correction, a quarter of the end samples'
+  // linear terms less the low bits that each [1 2 1] term rounds off. The
+  // correction is added in stage B as rows of samples shifted right by
+  // two, with the samples subtracted taken inverted, and a carry that
+  // this stage forms from the low two bits of every term. The constants
+  // join the DC offset.
   function automatic logic [1:0] dropped(input logic [9:0] first, input logic [9:0] middle, input logic [9:0] last);
     return 2'(first[1:0] + {middle[0], 1'b0} + last[1:0] + 2'd2);
   endfunction
 
-  logic signed [10:0] top_correction;
-  logic signed [10:0] left_correction;
+  logic [3:0] top_carry;
+  logic [3:0] left_carry;
 
   // Both corner cases are summed in full and picked last, to keep
   // corner_avail off the adders.
   always_comb begin
-    logic signed [12:0] top_rest;
-    logic signed [12:0] left_rest;
-    logic signed [12:0] top_with_corner;
-    logic signed [12:0] top_without_corner;
-    logic signed [12:0] left_with_corner;
-    logic signed [12:0] left_without_corner;
+    logic [5:0] top_low;
+    logic [5:0] left_low;
+    logic [5:0] top_with_corner;
+    logic [5:0] top_without_corner;
+    logic [5:0] left_with_corner;
+    logic [5:0] left_without_corner;
 
-    // linear sums less four times the plain sum of samples 1 to 8
-    top_rest  = 13'sd16 - $signed({3'b000, sample(array_q, 8)}) + $signed({3'b000, sample(array_q, 9)});
-    left_rest = 13'sd16;
-
-    // low bits dropped by the rounding of each filtered sample
+    top_low  = 6'(sample(array_q, 9) & 10'd3) + 6'(~sample(array_q, 8) & 10'd3);
+    left_low = '0;
     for (int i = 1; i < 8; i++) begin
-      top_rest  = top_rest - $signed({11'd0, dropped(sample(array_q, i), sample(array_q, i + 1), sample(array_q, i + 2))});
-      left_rest = left_rest - $signed({11'd0, dropped(sample(array_q, -i), sample(array_q, -i - 1),
-                                                      (i == 7) ? sample(array_q, -8) : sample(array_q, -i - 2))});
+      top_low  = top_low + {4'd0, ~dropped(sample(array_q, i), sample(array_q, i + 1), sample(array_q, i + 2))};
+      left_low = left_low + {4'd0, ~dropped(sample(array_q, -i), sample(array_q, -i - 1),
+                                         (i == 7) ? sample(array_q, -8) : sample(array_q, -i - 2))};
     end
 
-    top_with_corner     = top_rest + $signed({3'b000, sample(array_q, 0)}) - $signed({3'b000, sample(array_q, 1)})
-                        - $signed({11'd0, dropped(sample(array_q, 0), sample(array_q, 1), sample(array_q, 2))});
-    top_without_corner  = top_rest - $signed({11'd0, dropped(sample(array_q, 1), sample(array_q, 1), sample(array_q, 2))});
-    left_with_corner    = left_rest + $signed({3'b000, sample(array_q, 0)}) - $signed({3'b000, sample(array_q, -1)})
-                        - $signed({11'd0, dropped(sample(array_q, 0), sample(array_q, -1), sample(array_q, -2))});
-    left_without_corner = left_rest - $signed({11'd0, dropped(sample(array_q, -1), sample(array_q, -1), sample(array_q, -2))});
+    top_with_corner     = top_low + 6'd2 + 6'(sample(array_q, 0) & 10'd3) + 6'(~sample(array_q, 1) & 10'd3)
+                        + {4'd0, ~dropped(sample(array_q, 0), sample(array_q, 1), sample(array_q, 2))};
+    top_without_corner  = top_low + 6'd1 + {4'd0, ~dropped(sample(array_q, 1), sample(array_q, 1), sample(array_q, 2))};
+    left_with_corner    = left_low + 6'd1 + 6'(sample(array_q, 0) & 10'd3) + 6'(~sample(array_q, -1) & 10'd3)
+                        + {4'd0, ~dropped(sample(array_q, 0), sample(array_q, -1), sample(array_q, -2))};
+    left_without_corner = left_low + {4'd0, ~dropped(sample(array_q, -1), sample(array_q, -1), sample(array_q, -2))};
 
-    top_correction  = corner_avail ? 11'(top_with_corner >>> 2) : 11'(top_without_corner >>> 2);
-    left_correction = corner_avail ? 11'(left_with_corner >>> 2) : 11'(left_without_corner >>> 2);
+    top_carry  = corner_avail ? top_with_corner[5:2] : top_without_corner[5:2];
+    left_carry = corner_avail ? left_with_corner[5:2] : left_without_corner[5:2];
   end
 
   // ----------------------------------------------------------------
@@ -255,6 +255,19 @@ module ipred_dcsum
   assign top_corrected  = use_top && h264_filtered;
   assign left_corrected = use_left && h264_filtered;
 
+  // constant parts of the corrections, a quarter of each rounded down
+  logic signed [12:0] correction_offset;
+
+  always_comb begin
+    correction_offset = '0;
+    if (top_corrected) begin
+      correction_offset = corner_avail ? -13'sd514 : -13'sd258;
+    end
+    if (left_corrected) begin
+      correction_offset = correction_offset + (corner_avail ? -13'sd258 : -13'sd2);
+    end
+  end
+
   always_comb begin
     dc_offset = 8'd1 << log2_w;
     dc_shift  = log2_w + 3'd1;
@@ -322,21 +335,29 @@ module ipred_dcsum
   logic [9:0]         corner_a_q;
 
   // Parts outside the used edges are cleared here, away from the sum. An
-  // H.264 Intra 8x8 edge is 8 wide, so its corrections take the top parts
-  // 2 and 3, which it leaves clear, with 1024 added to make them positive.
+  // H.264 Intra 8x8 edge is 8 wide, so its correction rows take the top
+  // parts 2 to 8, which it leaves clear.
   always_ff @(posedge clk) begin
     for (int k = 0; k < PARTS; k++) begin
       top_part_q[k]  <= (use_top && (1 << log2_w) >= part_last(k)) ? top_part[k] : 13'd0;
       left_part_q[k] <= (use_left && (1 << log2_h) >= part_last(k)) ? left_part[k] : 13'd0;
     end
     if (top_corrected) begin
-      top_part_q[2] <= {2'b00, ~top_correction[10], top_correction[9:0]};
+      top_part_q[2] <= 13'(sample(array_q, 9) >> 2);
+      top_part_q[3] <= {5'd0, 8'(~sample(array_q, 8) >> 2)};
     end
-    if (left_corrected) begin
-      top_part_q[3] <= {2'b00, ~left_correction[10], left_correction[9:0]};
+    if (top_corrected && corner_avail) begin
+      top_part_q[4] <= 13'(sample(array_q, 0) >> 2);
+      top_part_q[5] <= {5'd0, 8'(~sample(array_q, 1) >> 2)};
     end
-    dc_offset_q          <= $signed({5'd0, dc_offset}) - (top_corrected ? 13'sd1024 : 13'sd0)
-                          - (left_corrected ? 13'sd1024 : 13'sd0);
+    if (left_corrected && corner_avail) begin
+      top_part_q[6] <= 13'(sample(array_q, 0) >> 2);
+      top_part_q[7] <= {5'd0, 8'(~sample(array_q, -1) >> 2)};
+    end
+    if (top_corrected || left_corrected) begin
+      top_part_q[8] <= (top_corrected ? 13'(top_carry) : 13'd0) + (left_corrected ? 13'(left_carry) : 13'd0);
+    end
+    dc_offset_q          <= $signed({5'd0, dc_offset}) + correction_offset;
     dc_shift_a_q         <= dc_shift;
     dc_none_a_q          <= !both_edges && !above_avail && !left_avail;
     divisor_a_q          <= (dc_mode == DC_AV1 && both_edges) ? ratio : 2'd0;
@@ -643,15 +664,50 @@ module ipred_dcsum
   end
 
   // ----------------------------------------------------------------
+  // DC shift and pick
+  // ----------------------------------------------------------------
+  // One-hot shifts, each zero unless its path gives the DC value. The
+  // third is taken only for shifts 2 to 5 and the fifth for 2 to 4, which
+  // are all that block shapes within 4:1 and sides of 4 to 64 can give.
+  logic [7:0] direct_shift;
+  logic [3:0] third_shift;
+  logic [2:0] fifth_shift;
+  logic       dc_fill;
+
+  always_comb begin
+    direct_shift = '0;
+    third_shift  = '0;
+    fifth_shift  = '0;
+    dc_fill      = 1'b0;
+    if (dc_none_a_q) begin
+      dc_fill = 1'b1;
+    end else if (divisor_a_q == 2'd1) begin
+      for (int k = 2; k <= 5; k++) begin
+        third_shift[k-2] = (dc_shift_a_q == 3'(k));
+      end
+    end else if (divisor_a_q == 2'd2) begin
+      for (int k = 2; k <= 4; k++) begin
+        fifth_shift[k-2] = (dc_shift_a_q == 3'(k));
+      end
+    end else begin
+      direct_shift = 8'd1 << dc_shift_a_q;
+    end
+  end
+
+  // ----------------------------------------------------------------
   // Stage B registers
   // ----------------------------------------------------------------
-  // The one-hot selects of stage C are registered in copies, each serving
-  // one group of bits, to split their fanout. Synthesis keeps them apart.
+  // The DC sum is registered in three copies, for the third, the fifth and
+  // the plain shift, to split its fanout. Synthesis keeps them apart.
   logic [17:0]        dc_sum_q;
   (* keep *)
-  logic [15:0]        dc_shift_q;
-  logic               dc_none_q;
-  logic [1:0]         divisor_q;
+  logic [17:0]        dc_third_sum_q;
+  (* keep *)
+  logic [17:0]        dc_fifth_sum_q;
+  logic [7:0]         direct_shift_q;
+  logic [3:0]         third_shift_q;
+  logic [2:0]         fifth_shift_q;
+  logic               dc_fill_q;
   logic               chroma_q;
   logic [9:0]         half_q;
   logic [9:0]         chroma_dc_q [2];
@@ -659,6 +715,8 @@ module ipred_dcsum
   logic [WIDTH-1:0]   gradient_h_carry_q;
   logic [WIDTH-1:0]   gradient_v_sum_q;
   logic [WIDTH-1:0]   gradient_v_carry_q;
+  // The slope cases are registered in copies, one for each row they gate,
+  // to split their fanout. Synthesis keeps them apart.
   (* keep *)
   logic [3:0]         slope_w_q;
   (* keep *)
@@ -674,9 +732,12 @@ module ipred_dcsum
 
   always_ff @(posedge clk) begin
     dc_sum_q           <= dc_sum;
-    dc_shift_q         <= {2{8'd1 << dc_shift_a_q}};
-    dc_none_q          <= dc_none_a_q;
-    divisor_q          <= divisor_a_q;
+    dc_third_sum_q     <= dc_sum;
+    dc_fifth_sum_q     <= dc_sum;
+    direct_shift_q     <= direct_shift;
+    third_shift_q      <= third_shift;
+    fifth_shift_q      <= fifth_shift;
+    dc_fill_q          <= dc_fill;
     chroma_q           <= chroma_a_q;
     half_q             <= half;
     chroma_dc_q[0]     <= chroma_dc[0];
@@ -705,28 +766,46 @@ module ipred_dcsum
   // ----------------------------------------------------------------
   // DC value
   // ----------------------------------------------------------------
-  // Division by 3 and 5 as a multiply, exact below 8192.
-  logic [12:0] dc_reduced;
+  // Division by 3 and 5 as a multiply by 0x5556 or 0x3334 and a shift by
+  // 16, exact below 8192. Partial products below bit 11 (bit 10 for the
+  // fifth) are left out and made up by a constant of 5 (4) units of that
+  // bit, which gives the same product bits above 16 for every 13-bit sum.
+  logic [12:0] third_sum;
+  logic [12:0] fifth_sum;
+  logic [16:0] third_total;
+  logic [16:0] fifth_total;
+  logic [9:0]  dc_plain;
   logic [9:0]  dc;
 
   always_comb begin
-    dc_reduced = '0;
+    third_sum = '0;
+    fifth_sum = '0;
+    dc_plain  = dc_fill_q ? half_q : 10'd0;
     for (int k = 0; k < 8; k++) begin
-      dc_reduced[6:0]  = dc_reduced[6:0] | (dc_shift_q[k] ? 7'(dc_sum_q >> k) : 7'd0);
-      dc_reduced[12:7] = dc_reduced[12:7] | (dc_shift_q[8 + k] ? 6'(dc_sum_q >> (k + 7)) : 6'd0);
+      dc_plain = dc_plain | (direct_shift_q[k] ? 10'(dc_sum_q >> k) : 10'd0);
+    end
+    for (int k = 2; k <= 5; k++) begin
+      third_sum = third_sum | (third_shift_q[k-2] ? 13'(dc_third_sum_q >> k) : 13'd0);
+    end
+    for (int k = 2; k <= 4; k++) begin
+      fifth_sum = fifth_sum | (fifth_shift_q[k-2] ? 13'(dc_fifth_sum_q >> k) : 13'd0);
     end
   end
 
   always_comb begin
-    case (divisor_q)
-      2'd1:    dc = 10'((29'(dc_reduced) * 29'd21846) >> 16);
-      2'd2:    dc = 10'((29'(dc_reduced) * 29'd13108) >> 16);
-      default: dc = 10'(dc_reduced);
-    endcase
-    if (dc_none_q) begin
-      dc = half_q;
+    third_total = 17'd5;
+    fifth_total = 17'd4;
+    for (int b = 0; b < 16; b++) begin
+      if (((16'h5556 >> b) & 16'd1) == 16'd1) begin
+        third_total = third_total + 17'(({16'd0, third_sum} << b) >> 11);
+      end
+      if (((16'h3334 >> b) & 16'd1) == 16'd1) begin
+        fifth_total = fifth_total + 17'(({16'd0, fifth_sum} << b) >> 10);
+      end
     end
   end
+
+  assign dc = dc_plain | 10'(third_total >> 5) | 10'(fifth_total >> 6);
 
   // ----------------------------------------------------------------
   // Plane slopes
