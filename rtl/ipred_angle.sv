@@ -947,6 +947,12 @@ module ipred_angle
     return count;
   endfunction
 
+  // Row of a lane from a one-hot choice of 16, 8 and 4 wide tiles
+  function automatic logic signed [20:0] pick_row(input logic [2:0] select, input logic signed [20:0] wide,
+                                                  input logic signed [20:0] middle, input logic signed [20:0] narrow);
+    pick_row = ({21{select[0]}} & wide) | ({21{select[1]}} & middle) | ({21{select[2]}} & narrow);
+  endfunction
+
   // Three operands to two, so that a sum of several takes one carry chain
   typedef struct packed {
     logic signed [20:0] sum;
@@ -977,16 +983,6 @@ module ipred_angle
   // AVS2 top candidate of the two-sided modes: whole part subtracted, fraction kept
   function automatic logic signed [20:0] split(input logic signed [20:0] u);
     split = $signed({13'd0, u[7:0]}) - $signed({u[20:8], 8'd0});
-  endfunction
-
-  // Row r of a beat from its first-row values
-  function automatic logic signed [20:0] a_row(input params_t p, input beat_t b, input logic [1:0] r);
-    logic signed [20:0] value;
-    value = b.a_value + 21'($signed({1'b0, r})) * p.a_step_y;
-    if (p.split_floor) begin
-      value = split(value) + $signed({7'd0, b.x0 + 6'd1, 8'd0});
-    end
-    a_row = value;
   endfunction
 
   function automatic place_t place(
@@ -1742,10 +1738,19 @@ module ipred_angle
   logic signed [10:0] corner_second_q [4];
   logic               corner_both_q   [4];
 
+  // shape of the block in one copy for each corner, for the same reason
+  (* keep *) logic [11:0] corner_shape_q;
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      corner_shape_q <= {4{decoded.shape}};
+    end
+  end
+
   for (genvar c = 0; c < 4; c++) begin : g_corner
     place_t q;
 
-    assign q = place(params_q.shape, corner_a_q[c], corner_l_q[c], corner_b_q[c],
+    assign q = place(corner_shape_q[3*c +: 3], corner_a_q[c], corner_l_q[c], corner_b_q[c],
                      params_q.a_invert, params_q.l_invert, params_q.a_double, params_q.l_double,
                      params_q.a_next, params_q.l_next, 1'b0, 11'sd0, 11'sd0,
                      params_q.high_clamp, 11'(params_q.high_limit), 11'(params_q.high_value),
@@ -1900,10 +1905,20 @@ module ipred_angle
   logic signed [20:0] relative_a [4];
   logic signed [20:0] relative_l [4];
   logic signed [20:0] absolute_side [4];
-  logic               side_from_l;
 
-  // the side whose absolute position decides the source and the clamp
-  assign side_from_l = (params_q.shape == SHAPE_TWO_SIDED) || (params_q.shape == SHAPE_L);
+  // Shape flags of the row sums in registers of their own. side_from_l
+  // names the side whose absolute position decides the source and clamp.
+  (* keep *) logic row_main_v_q;
+  (* keep *) logic row_split_q;
+  (* keep *) logic side_from_l;
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      row_main_v_q <= (decoded.shape == SHAPE_MAIN_V);
+      row_split_q  <= decoded.split_floor;
+      side_from_l  <= (decoded.shape == SHAPE_TWO_SIDED) || (decoded.shape == SHAPE_L);
+    end
+  end
 
   for (genvar r = 0; r < 4; r++) begin : g_relative
     logic signed [20:0] lane_a;
@@ -1915,9 +1930,12 @@ module ipred_angle
     // lanes add their index times the step, so the row start is taken back
     assign lane_a    = 21'(r) * tile_a_step_q;
     assign lane_l    = 21'(r) * tile_l_step_q;
-    assign side_step = (params_q.shape == SHAPE_MAIN_V) ? 21'sd0 : params_q.l_step_y;
+    logic signed [20:0] row_a;
 
-    assign absolute_a = a_row(params_q, s0_beat, 2'(r)) - lane_a;
+    assign side_step = row_main_v_q ? 21'sd0 : params_q.l_step_y;
+    assign row_a     = s0_beat.a_value + 21'(r) * params_q.a_step_y;
+
+    assign absolute_a = (row_split_q ? split(row_a) + $signed({7'd0, s0_beat.x0 + 6'd1, 8'd0}) : row_a) - lane_a;
     assign absolute_l = s0_beat.l_value + side_shift(4'(s0_crossed[r]), minus_inverse_q, minus_inverse3_q)
                       + 21'(r) * side_step - lane_l;
 
@@ -2028,30 +2046,47 @@ module ipred_angle
   logic [5:0]         s1_y0;
   logic               s1_last;
   logic               s1_final;
-  logic [2:0]         s1_shape;
   logic [1:0]         s1_dc_mode;
   logic [2:0]         s1_log2_h;
   logic               s1_depth10;
   logic [2:0]         s1_tile_w;
 
-  // The row of every lane is registered in copies, one for each operand
-  // it selects, so that no select net serves all sixteen lanes. Lanes 0
+  // The row of every lane is registered one-hot (16, 8 and 4 wide tiles)
+  // in copies, one for each operand it selects, and so is the rule of its
+  // source side, so that no select net serves all sixteen lanes. Lanes 0
   // to 3 always read row 0. Synthesis keeps the copies apart.
-  (* keep *) logic [2*LANES-1:0] row_a_select_q;
-  (* keep *) logic [2*LANES-1:0] row_l_select_q;
-  (* keep *) logic [2*LANES-1:0] row_x_select_q;
+  (* keep *) logic [3*LANES-13:0] row_a_select_q;
+  (* keep *) logic [3*LANES-13:0] row_l_select_q;
+  (* keep *) logic [3*LANES-13:0] row_x_select_q;
+  (* keep *) logic [5*LANES-1:0]  side_rule_q;
+
+  logic [2:0] row_select;
+  logic [4:0] side_rule;
+
+  assign row_select = {tile_w_log2 == 3'd2, tile_w_log2 == 3'd3, tile_w_log2 == 3'd4};
+
+  // Rules: above unless below the corner, above unless beyond it, above
+  // only, and the two projected shapes. A left-only block has none.
+  assign side_rule = {params_q.shape == SHAPE_MAIN_H,
+                      params_q.shape == SHAPE_MAIN_V,
+                      params_q.shape != SHAPE_L && params_q.shape != SHAPE_ZONE2 && params_q.shape != SHAPE_MAIN_V
+                        && params_q.shape != SHAPE_TWO_SIDED && params_q.shape != SHAPE_NEAR
+                        && params_q.shape != SHAPE_MAIN_H,
+                      params_q.shape == SHAPE_NEAR || params_q.shape == SHAPE_MAIN_H,
+                      params_q.shape == SHAPE_ZONE2 || params_q.shape == SHAPE_MAIN_V
+                        || params_q.shape == SHAPE_TWO_SIDED};
+
+  always_ff @(posedge clk) begin
+    side_rule_q <= {LANES{side_rule}};
+  end
 
   for (genvar l = 4; l < LANES; l++) begin : g_row_select
     always_ff @(posedge clk) begin
-      row_a_select_q[2*l +: 2] <= 2'(l >> tile_w_log2);
-      row_l_select_q[2*l +: 2] <= 2'(l >> tile_w_log2);
-      row_x_select_q[2*l +: 2] <= 2'(l >> tile_w_log2);
+      row_a_select_q[3*(l-4) +: 3] <= row_select;
+      row_l_select_q[3*(l-4) +: 3] <= row_select;
+      row_x_select_q[3*(l-4) +: 3] <= row_select;
     end
   end
-
-  assign row_a_select_q[7:0] = '0;
-  assign row_l_select_q[7:0] = '0;
-  assign row_x_select_q[7:0] = '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -2089,7 +2124,6 @@ module ipred_angle
     s1_y0               <= s0_y0;
     s1_last             <= s0_last;
     s1_final            <= s0_final;
-    s1_shape            <= params_q.shape;
     s1_depth10          <= params_q.depth10;
     s1_kind             <= params_q.kind;
     s1_dc_mode          <= params_q.dc_mode;
@@ -2114,12 +2148,15 @@ module ipred_angle
   logic [5:0]  lane_offset1 [LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    localparam int SHIFT = trailing_zeros(l);
-    localparam int ODD   = (l >> SHIFT) / 2;
+    localparam int SHIFT  = trailing_zeros(l);
+    localparam int ODD    = (l >> SHIFT) / 2;
+    localparam int MIDDLE = l >> 3;
+    localparam int NARROW = l >> 2;
 
-    logic [1:0]         row_a;
-    logic [1:0]         row_l;
-    logic [1:0]         row_x;
+    logic [4:0]         rule;
+    logic signed [20:0] row_a;
+    logic signed [20:0] row_l;
+    logic signed [20:0] row_x;
     logic signed [20:0] lane_a;
     logic signed [20:0] lane_l;
     logic signed [20:0] lane_x;
@@ -2138,20 +2175,37 @@ module ipred_angle
     logic signed [10:0] tap_l;
     logic signed [10:0] next_a;
     logic signed [10:0] next_l;
+    logic               x_below;
+    logic               x_zero;
+    logic               x_minus_one;
+    logic               x_one;
     logic               use_a;
-    logic [1:0]         second_side;
+    logic               second_main;
+    logic               second_projected;
     logic               high;
     logic               low;
     logic               clamped;
-    logic signed [10:0] first;
-    logic signed [10:0] second;
-    logic [4:0]         fraction;
+    logic               fits_a;
+    logic               fits_l;
+    logic               fits_next_a;
+    logic               fits_next_l;
+    logic               fits_b;
     logic               first_fits;
     logic               second_fits;
+    logic [4:0]         fraction;
 
-    assign row_a = row_a_select_q[2*l +: 2];
-    assign row_l = row_l_select_q[2*l +: 2];
-    assign row_x = row_x_select_q[2*l +: 2];
+    assign rule = side_rule_q[5*l +: 5];
+
+    if (l < 4) begin : g_near_rows
+      assign row_a = rel_a_q[0];
+      assign row_l = rel_l_q[0];
+      assign row_x = absolute_side_q[0];
+    end else begin : g_far_rows
+      assign row_a = pick_row(row_a_select_q[3*(l-4) +: 3], rel_a_q[0], rel_a_q[MIDDLE], rel_a_q[NARROW]);
+      assign row_l = pick_row(row_l_select_q[3*(l-4) +: 3], rel_l_q[0], rel_l_q[MIDDLE], rel_l_q[NARROW]);
+      assign row_x = pick_row(row_x_select_q[3*(l-4) +: 3], absolute_side_q[0], absolute_side_q[MIDDLE],
+                              absolute_side_q[NARROW]);
+    end
 
     if (l == 0) begin : g_first
       assign lane_a = 21'sd0;
@@ -2162,15 +2216,15 @@ module ipred_angle
     end
 
     assign lane_l  = lane_side_q[l];
-    assign pb_pair = compress(rel_l_q[row_l], lane_l, lane_q.b1_delta);
+    assign pb_pair = compress(row_l, lane_l, lane_q.b1_delta);
 
-    assign pa = rel_a_q[row_a] + lane_a;
-    assign pl = rel_l_q[row_l] + lane_l;
+    assign pa = row_a + lane_a;
+    assign pl = row_l + lane_l;
     assign pb = pb_pair.sum + pb_pair.carry;
 
     // The deciding side is added again without the span base, so that its
     // whole part is the distance from the corner with no subtraction after.
-    assign px = absolute_side_q[row_x] + lane_x;
+    assign px = row_x + lane_x;
 
     // candidates on both sides
     assign whole_a    = pa >>> 8;
@@ -2184,24 +2238,24 @@ module ipred_angle
     assign next_a     = tap_a + 11'(lane_q.a_next);
     assign next_l     = tap_l + 11'(lane_q.l_next);
 
-    always_comb begin
-      case (s1_shape)
-        SHAPE_L:                   use_a = 1'b0;
-        SHAPE_ZONE2, SHAPE_MAIN_V: use_a = whole_x >= 13'sd0;
-        SHAPE_NEAR, SHAPE_MAIN_H:  use_a = whole_x <= 13'sd0;
-        SHAPE_TWO_SIDED:           use_a = whole_x >= 13'sd0;
-        default:                   use_a = 1'b1;
-      endcase
-    end
+    assign fits_a      = in_span(tap_a);
+    assign fits_l      = in_span(tap_l);
+    assign fits_next_a = in_span(next_a);
+    assign fits_next_l = in_span(next_l);
+    assign fits_b      = in_span(11'(whole_b));
 
-    // projected side of the main reference: 0 main, 1 side, 2 next side sample
-    always_comb begin
-      case (s1_shape)
-        SHAPE_MAIN_V: second_side = (whole_x >= -13'sd1) ? 2'd0 : 2'd2;
-        SHAPE_MAIN_H: second_side = (whole_x <= 13'sd1) ? 2'd0 : 2'd2;
-        default:      second_side = use_a ? 2'd0 : 2'd1;
-      endcase
-    end
+    // distance of the deciding side from the corner
+    assign x_below     = whole_x[12];
+    assign x_zero      = (whole_x == 13'sd0);
+    assign x_minus_one = (whole_x == -13'sd1);
+    assign x_one       = (whole_x == 13'sd1);
+
+    assign use_a = (rule[0] && !x_below) || (rule[1] && (x_below || x_zero)) || rule[2];
+
+    // second tap: next main sample, or the next projected side sample
+    assign second_main      = rule[3] ? (!x_below || x_minus_one)
+                            : rule[4] ? (x_below || x_zero || x_one) : use_a;
+    assign second_projected = (rule[3] || rule[4]) && !second_main;
 
     // Clamps come only with one-sided shapes on whole-sample positions, and
     // never both in one block, so the clamped tap is the deciding side's.
@@ -2209,22 +2263,27 @@ module ipred_angle
     assign low     = lane_q.low_clamp && (whole_x <= 13'(clamp_limit_q));
     assign clamped = high || low;
 
-    assign first    = use_a ? tap_a : tap_l;
-    assign second   = (second_side == 2'd0) ? next_a : (second_side == 2'd1) ? next_l : 11'(whole_b);
-    assign fraction = clamped ? 5'd0
-                    : (use_a || s1_shape == SHAPE_MAIN_V || s1_shape == SHAPE_MAIN_H) ? fraction_a : fraction_l;
+    assign fraction = clamped ? 5'd0 : (use_a || rule[3] || rule[4]) ? fraction_a : fraction_l;
 
     // span checks of every candidate
-    assign first_fits  = clamped ? clamp_first_fits_q
-                       : use_a ? in_span(tap_a) : in_span(tap_l);
+    assign first_fits  = clamped ? clamp_first_fits_q : use_a ? fits_a : fits_l;
     assign second_fits = clamped ? clamp_second_fits_q
-                       : (second_side == 2'd0) ? in_span(next_a)
-                       : (second_side == 2'd1) ? in_span(next_l) : in_span(11'(whole_b));
+                       : second_main ? fits_next_a : second_projected ? fits_b : fits_next_l;
 
     assign lane_fraction[l] = fraction;
     assign lane_fits[l]     = !taps_used || (first_fits && (second_fits || fraction == 5'd0));
-    assign lane_offset0[l]  = !first_fits ? 6'd0 : clamped ? clamp_first_q : 6'(first);
-    assign lane_offset1[l]  = !second_fits ? 6'd0 : clamped ? clamp_second_q : 6'(second);
+
+    always_comb begin
+      if (clamped) begin
+        lane_offset0[l] = clamp_first_fits_q ? clamp_first_q : 6'd0;
+        lane_offset1[l] = clamp_second_fits_q ? clamp_second_q : 6'd0;
+      end else begin
+        lane_offset0[l] = use_a ? (fits_a ? 6'(tap_a) : 6'd0) : (fits_l ? 6'(tap_l) : 6'd0);
+        lane_offset1[l] = second_main ? (fits_next_a ? 6'(next_a) : 6'd0)
+                        : second_projected ? (fits_b ? 6'(whole_b) : 6'd0)
+                        : (fits_next_l ? 6'(next_l) : 6'd0);
+      end
+    end
   end
 
   // ----------------------------------------------------------------
