@@ -232,40 +232,61 @@ module ipred_lane (
     end
   end
 
-  logic [WIDTH-1:0] sum_q;
-  logic [WIDTH-1:0] carry_q;
-  logic [3:0]       right_shift_q;
-  logic             depth10_q;
+  // The shift is registered as a one-hot select, and the clip limit as a
+  // mask of the sum bits that reach past it, so that neither waits on a
+  // decode after the carry is resolved.
+  logic [WIDTH-1:0]   sum_q;
+  logic [WIDTH-1:0]   carry_q;
+  logic [15:0]        shift_select_q;
+  logic [WIDTH-2:0]   overflow_mask_q;
+  logic               depth10_q;
+  logic [4:0]         limit_bit;
+
+  assign limit_bit = 5'(right_shift) + (depth10 ? 5'd10 : 5'd8);
 
   always_ff @(posedge clk) begin
-    sum_q         <= g_level[LEVELS].node[0];
-    carry_q       <= g_level[LEVELS].node[1];
-    right_shift_q <= right_shift;
-    depth10_q     <= depth10;
+    sum_q          <= g_level[LEVELS].node[0];
+    carry_q        <= g_level[LEVELS].node[1];
+    shift_select_q <= 16'd1 << right_shift;
+    depth10_q      <= depth10;
+    for (int j = 0; j < WIDTH - 1; j++) begin
+      overflow_mask_q[j] <= (5'(j) >= limit_bit);
+    end
   end
 
   // ----------------------------------------------------------------
   // Sum, shift and clip
   // ----------------------------------------------------------------
-  logic signed [WIDTH-1:0] total;
-  logic signed [WIDTH-1:0] shifted;
+  // A positive sum is above the limit when any bit at or past the shift
+  // plus the sample width is set. Below the limit its upper bits are zero.
+  logic [WIDTH-1:0]        total;
+  logic [WIDTH+15-1:0]     extended;
+  logic [9:0]              shifted;
+  logic                    negative;
+  logic                    overflow;
   logic [9:0]              maximum;
-  logic [9:0]              clipped;
 
-  assign total   = $signed(sum_q + carry_q);
-  assign shifted = total >>> right_shift_q;
-  assign maximum = depth10_q ? 10'd1023 : 10'd255;
+  assign total    = sum_q + carry_q;
+  assign extended = {{15{total[WIDTH-1]}}, total};
+  assign negative = total[WIDTH-1];
+  assign overflow = |(total[WIDTH-2:0] & overflow_mask_q);
+  assign maximum  = depth10_q ? 10'd1023 : 10'd255;
 
   always_comb begin
-    if (shifted < 0) begin
-      clipped = 10'd0;
-    end else if (shifted > $signed({15'd0, maximum})) begin
-      clipped = maximum;
-    end else begin
-      clipped = shifted[9:0];
+    shifted = '0;
+    for (int k = 0; k < 16; k++) begin
+      shifted = shifted | (extended[k +: 10] & {10{shift_select_q[k]}});
     end
   end
 
-  assign sample = clipped;
+  always_comb begin
+    if (negative) begin
+      sample = 10'd0;
+    end else if (overflow) begin
+      sample = maximum;
+    end else begin
+      sample = shifted;
+    end
+  end
 
 endmodule
