@@ -591,47 +591,72 @@ module ipred_predict
   // ----------------------------------------------------------------
   // Output queue, headed by the beat_pred register
   // ----------------------------------------------------------------
-  logic [LANES*SAMPLE_BITS:0] entry_q [QUEUE-1];
+  // The entries behind the head form a ring. An arriving beat is written
+  // at the write pointer even when the head takes it, so that each
+  // entry's enable is the arrival and one pointer bit. The ring is empty
+  // whenever the head takes the beat, so that slot is free.
+  localparam int RING = QUEUE - 1;
+
+  logic [LANES*SAMPLE_BITS:0] entry_q [RING];
+  logic [RING-1:0]            write_q;
+  logic [RING-1:0]            read_q;
   logic [2:0]                 count_q;
+  logic                       queued_q;
+  logic [LANES*SAMPLE_BITS:0] oldest;
   logic                       pop;
   logic                       head_free;
+  logic                       push;
+  logic                       shift_out;
 
   assign pop       = beat_valid && beat_ready;
   assign head_free = !beat_valid || pop;
+  assign push      = arrive && !(head_free && !queued_q);
+  assign shift_out = head_free && queued_q;
+
+  always_comb begin
+    oldest = '0;
+    for (int i = 0; i < RING; i++) begin
+      oldest = oldest | (entry_q[i] & {(LANES*SAMPLE_BITS+1){read_q[i]}});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
       count_q    <= 3'd0;
+      queued_q   <= 1'b0;
+      write_q    <= RING'(1);
+      read_q     <= RING'(1);
     end else begin
       if (head_free) begin
-        beat_valid <= (count_q != 3'd0) || arrive;
-        if (count_q != 3'd0) begin
-          count_q <= count_q - 3'd1 + 3'(arrive);
-        end
-      end else if (arrive) begin
-        count_q <= count_q + 3'd1;
+        beat_valid <= queued_q || arrive;
+      end
+      count_q  <= count_q + 3'(push) - 3'(shift_out);
+      queued_q <= (count_q + 3'(push) - 3'(shift_out)) != 3'd0;
+      if (push) begin
+        write_q <= {write_q[RING-2:0], write_q[RING-1]};
+      end
+      if (shift_out) begin
+        read_q <= {read_q[RING-2:0], read_q[RING-1]};
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (head_free) begin
-      if (count_q != 3'd0) begin
-        {beat_last, beat_pred} <= entry_q[0];
+      if (queued_q) begin
+        {beat_last, beat_pred} <= oldest;
       end else if (arrive) begin
         {beat_last, beat_pred} <= {s4_last, merged};
       end
     end
-    if (head_free && count_q != 3'd0) begin
-      for (int i = 0; i < QUEUE - 2; i++) begin
-        entry_q[i] <= entry_q[i+1];
+  end
+
+  for (genvar i = 0; i < RING; i++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (arrive && write_q[i]) begin
+        entry_q[i] <= {s4_last, merged};
       end
-      if (arrive) begin
-        entry_q[count_q - 3'd1] <= {s4_last, merged};
-      end
-    end else if (arrive && !head_free) begin
-      entry_q[count_q] <= {s4_last, merged};
     end
   end
 
