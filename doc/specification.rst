@@ -222,7 +222,7 @@ the output stage.
    3      B taken, its array copied into the window register
    4      Coarse window, a 44-sample raw span selected from the copy
    5      Reference filter on the span, giving the 40-sample span
-   6      Fine window, two taps for each lane and the lane's differences
+   6      Fine window, two taps for each lane and the lane's row difference
    7      Lane products, reduced to a sum and a carry word
    8      Carry resolved, rounding shift and clip into the prediction register
    9      Residual add and clip into the output register
@@ -297,14 +297,16 @@ Each lane forms its sample from at most two products and some shifted
 terms. Where two weights of a mode sum to a power of two, their terms
 w_a a + w_b b are taken as 2^k b + w_a (a - b), so every mode needs two
 multipliers, of a signed 15-bit operand by a signed 9-bit weight. The
-differences are formed in the tap select stage, the products are reduced to
-carry-save form in the products stage, and the carry is resolved with the
-rounding shift and the clip in the last stage. The terms of each mode are
-given in the table below, with the lane's taps tap0 and tap1, its left
-sample row, the bottom-left, top-right and corner values BL, TR and C, and
-the weights w0 to w3 of the angle generator. W is the pair sum, the block
-width for planar and its square over four for AVS2 bilinear, whose weights
-are scaled by that much.
+difference of the second product is formed in the tap select stage. The
+first product takes both of its operands and multiplies each by the weight,
+because a subtraction after the tap select would not fit that stage. The
+products are reduced to carry-save form in the products stage, and the
+carry is resolved with the rounding shift and the clip in the last stage.
+The terms of each mode are given in the table below, with the lane's taps
+tap0 and tap1, its left sample row, the bottom-left, top-right and corner
+values BL, TR and C, and the weights w0 to w3 of the angle generator. W is
+the pair sum, the block width for planar and its square over four for AVS2
+bilinear, whose weights are scaled by that much.
 
 .. table:: Weighted sum of a lane
 

@@ -59,17 +59,20 @@ module ipred_lane (
   // The power terms of the corner values are the same in every lane and
   // come with the beat constant.
 
-  // the beat's form, registered in every lane to keep its fanout local
-  logic               first_tap1_q;
-  logic [1:0]         base_from_q;
-  logic [1:0]         first_mode_s2_q;
-  logic [1:0]         second_mode_s2_q;
-  logic               base_wide_s2_q;
-  logic               base_gated_s2_q;
+  // The beat's form is registered in every lane to keep its fanout local,
+  // and decoded into one flag for each select. The registers carry keep,
+  // because flat synthesis merges flip-flops with equal inputs and would
+  // drive all 16 lanes from one copy.
+  (* keep *) logic        first_tap1_q;
+  (* keep *) logic [2:0]  base_select_q;
+  (* keep *) logic [1:0]  first_mode_s2_q;
+  (* keep *) logic [1:0]  second_mode_s2_q;
+  (* keep *) logic        base_wide_s2_q;
+  (* keep *) logic        base_gated_s2_q;
 
   always_ff @(posedge clk) begin
     first_tap1_q     <= first_tap1;
-    base_from_q      <= base_from;
+    base_select_q    <= {base_from == BASE_ROW, base_from == BASE_TAP0, base_from == BASE_TAP1};
     first_mode_s2_q  <= first_mode;
     second_mode_s2_q <= second_mode;
     base_wide_s2_q   <= base_wide;
@@ -77,30 +80,41 @@ module ipred_lane (
   end
 
   logic [11:0]        base;
-  logic signed [12:0] first_difference_q;
+  logic [11:0]        first_tap_q;
+  logic [11:0]        first_operand_q;
   logic signed [12:0] second_difference_q;
   logic [11:0]        base_q;
 
-  always_comb begin
-    case (base_from_q)
-      BASE_TAP1: base = tap1;
-      BASE_TAP0: base = tap0;
-      BASE_ROW:  base = row_sample;
-      default:   base = 12'd0;
-    endcase
-  end
+  assign base = (tap1 & {12{base_select_q[0]}})
+              | (tap0 & {12{base_select_q[1]}})
+              | (row_sample & {12{base_select_q[2]}});
 
-  logic [1:0]         first_mode_q;
-  logic [1:0]         second_mode_q;
-  logic               base_wide_q;
-  logic               base_gated_q;
+  // operand and weight selects of the products stage, with the plane
+  // flag in one copy for each operand
+  (* keep *) logic first_plane_a_q;
+  (* keep *) logic first_plane_b_q;
+  (* keep *) logic first_weight0_q;
+  (* keep *) logic first_weight2_q;
+  (* keep *) logic second_constant_q;
+  (* keep *) logic second_plane_q;
+  (* keep *) logic second_weight2_q;
+  (* keep *) logic second_weight3_q;
+  (* keep *) logic base_wide_q;
+  (* keep *) logic base_gated_q;
 
   always_ff @(posedge clk) begin
-    first_mode_q        <= first_mode_s2_q;
-    second_mode_q       <= second_mode_s2_q;
+    first_plane_a_q     <= (first_mode_s2_q == FIRST_PLANE);
+    first_plane_b_q     <= (first_mode_s2_q == FIRST_PLANE);
+    first_weight0_q     <= (first_mode_s2_q == FIRST_DIFFERENCE);
+    first_weight2_q     <= (first_mode_s2_q == FIRST_PLANE);
+    second_constant_q   <= (second_mode_s2_q == SECOND_CONSTANT);
+    second_plane_q      <= (second_mode_s2_q == SECOND_PLANE);
+    second_weight2_q    <= (second_mode_s2_q == SECOND_DIFFERENCE);
+    second_weight3_q    <= (second_mode_s2_q == SECOND_CONSTANT) || (second_mode_s2_q == SECOND_PLANE);
     base_wide_q         <= base_wide_s2_q;
     base_gated_q        <= base_gated_s2_q;
-    first_difference_q  <= $signed({1'b0, tap0}) - $signed({1'b0, first_tap1_q ? tap1 : first_common});
+    first_tap_q         <= tap0;
+    first_operand_q     <= first_tap1_q ? tap1 : first_common;
     second_difference_q <= $signed({1'b0, row_sample}) - $signed({1'b0, second_common});
     base_q              <= base;
   end
@@ -113,51 +127,30 @@ module ipred_lane (
   // rows and a constant:
   //   m g = (m + 2^14)(g + 2^8) - 2^8 (m + 2^14) - 2^14 (g + 2^8) + 2^22
   // Every weight that a lane uses lies within 9 signed bits.
-  logic signed [14:0] first_multiplier;
+  //
+  // The first product takes its difference a - b unresolved, which keeps
+  // the subtraction out of the tap select stage. Both operands are
+  // unsigned, and for plane a = plane_b + 2^14 and b = 2^14:
+  //   (a - b) w = a g - b g - 2^8 a + 2^8 b
   logic signed [14:0] second_multiplier;
   logic signed [9:0]  first_weight;
   logic signed [9:0]  second_weight;
-  logic [14:0]        first_m;
+  logic [14:0]        first_a;
+  logic [14:0]        first_b;
   logic [14:0]        second_m;
   logic [8:0]         first_g;
   logic [8:0]         second_g;
   logic               base_used;
 
-  always_comb begin
-    first_multiplier = 15'(first_difference_q);
-    first_weight     = 10'sd0;
-    case (first_mode_q)
-      FIRST_DIFFERENCE: begin
-        first_weight = weight0;
-      end
-      FIRST_PLANE: begin
-        first_multiplier = plane_b;
-        first_weight     = weight2;
-      end
-      default: begin
-      end
-    endcase
+  assign first_a       = first_plane_a_q ? (plane_b ^ 15'h4000) : 15'(first_tap_q);
+  assign first_b       = first_plane_b_q ? 15'h4000 : 15'(first_operand_q);
+  assign first_weight  = (weight0 & {10{first_weight0_q}}) | (weight2 & {10{first_weight2_q}});
 
-    second_multiplier = 15'(second_difference_q);
-    second_weight     = 10'sd0;
-    case (second_mode_q)
-      SECOND_DIFFERENCE: begin
-        second_weight = weight2;
-      end
-      SECOND_CONSTANT: begin
-        second_multiplier = $signed({3'b000, constant});
-        second_weight     = weight3;
-      end
-      SECOND_PLANE: begin
-        second_multiplier = plane_c;
-        second_weight     = weight3;
-      end
-      default: begin
-      end
-    endcase
-  end
+  assign second_multiplier = second_constant_q ? $signed({3'b000, constant})
+                           : second_plane_q    ? plane_c
+                           :                     15'(second_difference_q);
+  assign second_weight     = (weight2 & {10{second_weight2_q}}) | (weight3 & {10{second_weight3_q}});
 
-  assign first_m    = first_multiplier ^ 15'h4000;
   assign second_m   = second_multiplier ^ 15'h4000;
   assign first_g    = first_weight[8:0] ^ 9'h100;
   assign second_g   = second_weight[8:0] ^ 9'h100;
@@ -170,7 +163,7 @@ module ipred_lane (
   // Every weighted sum lies below 2^22 in magnitude (256 x 8190 for
   // smooth at most), so the rows are kept to 25 bits.
   localparam int WIDTH  = 25;
-  localparam int ROWS   = 26;
+  localparam int ROWS   = 35;
   localparam int LEVELS = 8;
 
   function automatic int rows_after(int level);
@@ -192,16 +185,17 @@ module ipred_lane (
 
   assign row[0]  = base_used ? base_row : '0;
   assign row[1]  = beat_constant;
-  assign row[11] = WIDTH'({~first_m}) << 8;
-  assign row[12] = WIDTH'({~first_g}) << 14;
-  assign row[22] = WIDTH'({~second_m}) << 8;
-  assign row[23] = WIDTH'({~second_g}) << 14;
-  assign row[24] = WIDTH'({~extra[19], extra[18:0]});
-  assign row[25] = rounding;
+  assign row[20] = WIDTH'({~first_a}) << 8;
+  assign row[21] = WIDTH'(first_b) << 8;
+  assign row[31] = WIDTH'({~second_m}) << 8;
+  assign row[32] = WIDTH'({~second_g}) << 14;
+  assign row[33] = WIDTH'({~extra[19], extra[18:0]});
+  assign row[34] = rounding;
 
   for (genvar j = 0; j < 9; j++) begin : g_partial
-    assign row[2 + j]  = first_g[j] ? WIDTH'(first_m) << j : '0;
-    assign row[13 + j] = second_g[j] ? WIDTH'(second_m) << j : '0;
+    assign row[2 + j]  = first_g[j] ? WIDTH'(first_a) << j : '0;
+    assign row[11 + j] = WIDTH'({~(first_b & {15{first_g[j]}})}) << j;
+    assign row[22 + j] = second_g[j] ? WIDTH'(second_m) << j : '0;
   end
 
   for (genvar level = 0; level <= LEVELS; level++) begin : g_level
@@ -235,12 +229,12 @@ module ipred_lane (
   // The shift is registered as a one-hot select, and the clip limit as a
   // mask of the sum bits that reach past it, so that neither waits on a
   // decode after the carry is resolved.
-  logic [WIDTH-1:0]   sum_q;
-  logic [WIDTH-1:0]   carry_q;
-  logic [15:0]        shift_select_q;
-  logic [WIDTH-2:0]   overflow_mask_q;
-  logic               depth10_q;
-  logic [4:0]         limit_bit;
+  logic [WIDTH-1:0]            sum_q;
+  logic [WIDTH-1:0]            carry_q;
+  (* keep *) logic [15:0]      shift_select_q;
+  (* keep *) logic [WIDTH-2:8] overflow_mask_q;
+  (* keep *) logic             depth10_q;
+  logic [4:0]                  limit_bit;
 
   assign limit_bit = 5'(right_shift) + (depth10 ? 5'd10 : 5'd8);
 
@@ -249,7 +243,7 @@ module ipred_lane (
     carry_q        <= g_level[LEVELS].node[1];
     shift_select_q <= 16'd1 << right_shift;
     depth10_q      <= depth10;
-    for (int j = 0; j < WIDTH - 1; j++) begin
+    for (int j = 8; j < WIDTH - 1; j++) begin
       overflow_mask_q[j] <= (5'(j) >= limit_bit);
     end
   end
@@ -269,7 +263,7 @@ module ipred_lane (
   assign total    = sum_q + carry_q;
   assign extended = {{15{total[WIDTH-1]}}, total};
   assign negative = total[WIDTH-1];
-  assign overflow = |(total[WIDTH-2:0] & overflow_mask_q);
+  assign overflow = |(total[WIDTH-2:8] & overflow_mask_q);
   assign maximum  = depth10_q ? 10'd1023 : 10'd255;
 
   always_comb begin

@@ -390,7 +390,10 @@ module ipred_predict
   logic       corner_bottom_left_q;
   logic       corner_top_right_q;
   logic [3:0] corner_shift_q;
-  logic [2:0] tile_log2_q;
+  logic [2:0] tile_log2;
+  logic [3:0] row_select_q [LANES];
+
+  assign tile_log2 = (s1_log2_w > 3'd4) ? 3'd4 : s1_log2_w;
 
   always_ff @(posedge clk) begin
     first_common_q       <= first_common;
@@ -398,7 +401,13 @@ module ipred_predict
     corner_bottom_left_q <= corner_bottom_left;
     corner_top_right_q   <= corner_top_right;
     corner_shift_q       <= corner_shift;
-    tile_log2_q          <= (s1_log2_w > 3'd4) ? 3'd4 : s1_log2_w;
+  end
+
+  // each lane is one sample of a row of the beat's tile
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      row_select_q[l] <= 4'd1 << 2'(l >> tile_log2);
+    end
   end
 
   function automatic logic [11:0] common_value(input logic [1:0] choice, input logic [11:0] corner_value,
@@ -421,8 +430,9 @@ module ipred_predict
   // The ones and offsets that this leaves out come with the rounding.
   localparam logic [24:0] OFFSET_M     = (25'd1 << 8) - (25'd1 << 23);
   localparam logic [24:0] OFFSET_G     = (25'd1 << 14) - (25'd1 << 23);
+  localparam logic [24:0] OFFSET_B     = -(25'h7FFF * 25'h1FF);
   localparam logic [24:0] OFFSET_EXTRA = -(25'd1 << 19);
-  localparam logic [24:0] OFFSETS      = OFFSET_M + OFFSET_M + OFFSET_G + OFFSET_G + (25'd1 << 23) + OFFSET_EXTRA;
+  localparam logic [24:0] OFFSETS      = OFFSET_M + OFFSET_M + OFFSET_G + OFFSET_B + (25'd1 << 22) + OFFSET_EXTRA;
 
   logic [24:0] corner_terms;
 
@@ -503,12 +513,17 @@ module ipred_predict
   logic [LANES*SAMPLE_BITS-1:0] lane_sample;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic [1:0]         row;
+    logic [11:0]        row_sample;
     logic [11:0]        constant;
     logic signed [19:0] extra;
 
-    // each lane is one sample of a row of the beat's tile
-    assign row      = 2'(l >> tile_log2_q);
+    always_comb begin
+      row_sample = '0;
+      for (int r = 0; r < 4; r++) begin
+        row_sample = row_sample | (rows[r*12 +: 12] & {12{row_select_q[l][r]}});
+      end
+    end
+
     assign constant = (s3_constant_select[l*2 +: 2] == 2'd2) ? dc_second : dc_first;
 
     always_comb begin
@@ -525,7 +540,7 @@ module ipred_predict
       .clk           (clk),
       .tap0          (tap0[l*12 +: 12]),
       .tap1          (tap1[l*12 +: 12]),
-      .row_sample    (rows[row*12 +: 12]),
+      .row_sample    (row_sample),
       .first_common  (first_common_value),
       .second_common (second_common_value),
       .first_tap1    (first_tap1),
