@@ -249,8 +249,8 @@ module ipred_refasm
   logic              above_forward_now;
 
   // cap_valid comes from the output stage with a large fanout, so it
-  // meets only a few late gates here
-  assign forward_expected  = forward_armed && !forward_done && (captured_count == forward_index);
+  // meets only a few late gates here. Whether A's next beat is the one
+  // to forward is registered from the next state of the counts.
   assign forward_beat_seen = cap_valid && forward_expected;
 
   // ----------------------------------------------------------------
@@ -478,17 +478,32 @@ module ipred_refasm
     end
   end
 
+  // The masks are loaded whole, and a plan that came too late turns them
+  // off by its own flag, so too_late does not reach every mask bit
+  logic mask_on;
+
   always_ff @(posedge clk) begin
     if (plan_load) begin
-      forward_left   <= left_touch;
-      forward_above  <= above_touch;
-      forward_index  <= a_index;
-      mask_left      <= cover_left;
-      mask_above     <= cover_above;
-      if (too_late) begin
-        mask_left   <= '0;
-        mask_above  <= '0;
-      end
+      forward_left  <= left_touch;
+      forward_above <= above_touch;
+      forward_index <= a_index;
+      mask_left     <= cover_left;
+      mask_above    <= cover_above;
+      mask_on       <= !too_late;
+    end
+  end
+
+  logic [4:0] captured_count_next;
+  logic [4:0] forward_index_next;
+
+  assign captured_count_next = captured_count + 5'(cap_valid && cap_last);
+  assign forward_index_next  = plan_load ? a_index : forward_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      forward_expected <= 1'b0;
+    end else begin
+      forward_expected <= forward_armed_next && !forward_done_next && (captured_count_next == forward_index_next);
     end
   end
 
@@ -661,11 +676,15 @@ module ipred_refasm
   always_comb begin
     right_edge  = (columns_left == 3'd0);
 
-    case (tile_width_log)
-      3'd2:    right_mask = 4'b1111;
-      3'd3:    right_mask = row_phase[1] ? 4'b1100 : 4'b0011;
-      default: right_mask = 4'b0001 << row_phase;
-    endcase
+    // A beat is forwarded at the earliest in the cycle after PLAN, when
+    // the registered width flags hold A's width
+    if (beat_narrow) begin
+      right_mask = 4'b1111;
+    end else if (beat_medium) begin
+      right_mask = row_phase[1] ? 4'b1100 : 4'b0011;
+    end else begin
+      right_mask = 4'b0001 << row_phase;
+    end
     case (tile_width_log)
       3'd2:    bottom_mask = 4'b0001;
       3'd3:    bottom_mask = 4'b0011;
@@ -786,24 +805,43 @@ module ipred_refasm
   logic [7:0]       above_return_mask;
   logic [40:0]      above_return_unit [8];
 
+  // The slots that a return fills, and the source of each unit of the
+  // bus, are decoded a stage ahead. Each unit of the bus has its own copy
+  // of the source select.
+  logic [SLOTS-1:0]  above_return_hit;
+  (* keep *) logic [7:0] above_return_line;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      above_return_hit  <= '0;
+      above_return_line <= '0;
+    end else begin
+      for (int n = 0; n < SLOTS; n++) begin
+        above_return_hit[n] <= (row_stage_valid[1] && (row_stage_pair[1] == 4'(n / 2)))
+                            || (line_stage_valid[1] && (line_stage_group[1] == 2'(n / 8)));
+      end
+      above_return_line <= {8{line_stage_valid[1]}};
+    end
+  end
+
   always_comb begin
     above_return_valid = row_stage_valid[2] || line_stage_valid[2];
     above_return_group = line_stage_valid[2] ? line_stage_group[2] : row_stage_pair[2][3:2];
     above_return_mask  = line_stage_valid[2] ? 8'hff : (8'h03 << {row_stage_pair[2][1:0], 1'b0});
     for (int j = 0; j < 8; j++) begin
-      above_return_unit[j] = line_stage_valid[2] ? line_read_data[UNIT_BITS*j +: UNIT_BITS]
-                                                 : row_read_data[UNIT_BITS*(j % 2) +: UNIT_BITS];
+      above_return_unit[j] = above_return_line[j] ? line_read_data[UNIT_BITS*j +: UNIT_BITS]
+                                                  : row_read_data[UNIT_BITS*(j % 2) +: UNIT_BITS];
     end
   end
 
-  // Each side has one write bus, shared by the read returns and the
-  // forward writes. A forward beat always wins it. A read that returns in
-  // the same cycle is dropped and its pair read again, because the
-  // forward data exist only in that cycle.
+  // A forward beat always wins a slot over a read return. A read that
+  // returns in the same cycle is dropped and its pair read again, because
+  // the forward data exist only in that cycle. The left side shares one
+  // write bus. The above slots pick their source themselves, so that the
+  // forward decision reaches only their enables.
   logic        left_clash;
   logic        above_clash;
   logic [39:0] left_bus [2];
-  logic [39:0] above_bus [8];
 
   always_comb begin
     left_clash  = column_stage_valid[1] && left_forward_now;
@@ -815,15 +853,12 @@ module ipred_refasm
     for (int k = 0; k < 2; k++) begin
       left_bus[k] = left_forward_now ? right_samples : column_read_data[UNIT_BITS*k +: 40];
     end
-    for (int k = 0; k < 8; k++) begin
-      above_bus[k] = above_forward_now ? forward_unit[k % 4] : above_return_unit[k][39:0];
-    end
   end
 
   for (genvar m = 0; m < SLOTS; m++) begin : g_left
     logic read_hit;
     logic fill;
-    assign read_hit = column_stage_valid[1] && (column_stage_pair[1] == 4'(m / 2)) && !mask_left[m] && !left_clash;
+    assign read_hit = column_stage_valid[1] && (column_stage_pair[1] == 4'(m / 2)) && !(mask_left[m] && mask_on) && !left_clash;
     assign fill     = left_fill_now[m];
 
     always_ff @(posedge clk) begin
@@ -847,15 +882,16 @@ module ipred_refasm
   for (genvar n = 0; n < SLOTS; n++) begin : g_above
     logic read_hit;
     logic fill;
-    assign read_hit = above_return_valid && (above_return_group == 2'(n / 8)) && above_return_mask[n % 8]
-                   && !mask_above[n] && !above_clash;
+    assign read_hit = above_return_hit[n] && !(mask_above[n] && mask_on) && !above_forward_now;
     assign fill     = above_fill_now[n];
 
     always_ff @(posedge clk) begin
       if (fill) begin
         above_slot[n] <= {4{slot_value[SLOTS+1+n]}};
-      end else if (read_hit || forward_above_write[n]) begin
-        above_slot[n] <= above_bus[n % 8];
+      end else if (forward_above_write[n]) begin
+        above_slot[n] <= forward_unit[n % 4];
+      end else if (read_hit) begin
+        above_slot[n] <= above_return_unit[n % 8][39:0];
       end
       if (read_hit) begin
         above_flag[n] <= above_return_unit[n % 8][40];
@@ -1051,12 +1087,7 @@ module ipred_refasm
   // unit copies the last sample of the nearest owned unit before it,
   // or the first owned sample when none comes before. The selects are
   // registered a cycle ahead (SETTLE under constrained intra).
-  localparam int GROUPS = (SCAN + 7) / 8;
-
-  logic [SCAN-1:0]   next_own;
-  logic [GROUPS-1:0] next_group_own;
   logic [SCAN-1:0]   own;
-  logic [GROUPS-1:0] group_own;
   logic [SCAN-1:0]   next_take [7];
   logic [SCAN-1:0]   next_first;
   logic [SCAN-1:0]   next_from_prefix;
@@ -1064,30 +1095,11 @@ module ipred_refasm
   logic [SCAN-1:0]   first_hit;
   logic [SCAN-1:0]   from_prefix;
 
-  // Owned flags by group of eight
-  always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      next_own[i]         = (next_left_mode[SLOTS-1-i] == MODE_OWN);
-      next_own[SLOTS+1+i] = (next_above_mode[i] == MODE_OWN);
-    end
-    next_own[SLOTS] = (next_corner_mode == MODE_OWN);
-    for (int k = 0; k < GROUPS; k++) begin
-      next_group_own[k] = 1'b0;
-      for (int j = 0; j < 8; j++) begin
-        if (8*k + j < SCAN) begin
-          next_group_own[k] = next_group_own[k] | next_own[8*k + j];
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    group_own <= next_group_own;
-  end
-
-  // Sklansky prefix selects
-  logic [SCAN-1:0]   local_flag [4];
-  logic [GROUPS-1:0] group_flag [5];
+  // Kogge-Stone prefix selects. Flag d of element i tells whether an
+  // owned unit lies among the 2^d elements ending at i. Every node
+  // feeds two others at most, which keeps the value network free of
+  // the wide fanouts of a Sklansky tree.
+  logic [SCAN-1:0]   owned_within [8];
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
@@ -1096,55 +1108,22 @@ module ipred_refasm
     end
     own[SLOTS] = (corner_mode == MODE_OWN);
 
-    local_flag[0] = own;
-    for (int d = 0; d < 3; d++) begin
-      for (int i = 0; i < SCAN; i++) begin
-        if (((i >> d) & 1) == 1) begin
-          local_flag[d+1][i] = local_flag[d][i] | local_flag[d][((i >> d) << d) - 1];
-        end else begin
-          local_flag[d+1][i] = local_flag[d][i];
-        end
-      end
-    end
-
-    group_flag[0] = group_own;
-    for (int d = 0; d < 4; d++) begin
-      for (int k = 0; k < GROUPS; k++) begin
-        if (((k >> d) & 1) == 1) begin
-          group_flag[d+1][k] = group_flag[d][k] | group_flag[d][((k >> d) << d) - 1];
-        end else begin
-          group_flag[d+1][k] = group_flag[d][k];
-        end
-      end
-    end
-  end
-
-  always_comb begin
+    owned_within[0] = own;
     for (int d = 0; d < 7; d++) begin
       for (int i = 0; i < SCAN; i++) begin
-        logic block_owned;
-        if (d < 4) begin
-          block_owned = local_flag[d][i];
-        end else if ((i >> 3) > (((i >> d) << d) >> 3)) begin
-          block_owned = local_flag[3][i] | group_flag[d-3][(i >> 3) - 1];
+        if (i >= (1 << d)) begin
+          owned_within[d+1][i] = owned_within[d][i] | owned_within[d][i - (1 << d)];
+          next_take[d][i]      = !owned_within[d][i];
         end else begin
-          block_owned = local_flag[3][i];
+          owned_within[d+1][i] = owned_within[d][i];
+          next_take[d][i]      = 1'b0;
         end
-        next_take[d][i] = (((i >> d) & 1) == 1) && !block_owned;
       end
     end
 
     for (int i = 0; i < SCAN; i++) begin
-      logic earlier;
-      earlier = 1'b0;
-      if ((i >> 3) > 0) begin
-        earlier = group_flag[4][(i >> 3) - 1];
-      end
-      if ((i & 7) != 0) begin
-        earlier = earlier | local_flag[3][i - 1];
-      end
-      next_from_prefix[i] = earlier;
-      next_first[i]       = own[i] && !earlier;
+      next_from_prefix[i] = (i > 0) && owned_within[7][(i > 0) ? i - 1 : 0];
+      next_first[i]       = own[i] && !next_from_prefix[i];
     end
   end
 
@@ -1173,9 +1152,11 @@ module ipred_refasm
     end
     for (int d = 0; d < 7; d++) begin
       for (int s = 0; s < SCAN; s++) begin
-        int partner;
-        partner              = ((s >> d) << d) - 1;
-        prefix_value[d+1][s] = take[d][s] ? prefix_value[d][partner] : prefix_value[d][s];
+        if (s >= (1 << d)) begin
+          prefix_value[d+1][s] = take[d][s] ? prefix_value[d][s - (1 << d)] : prefix_value[d][s];
+        end else begin
+          prefix_value[d+1][s] = prefix_value[d][s];
+        end
       end
     end
 
@@ -1266,6 +1247,15 @@ module ipred_refasm
         else $error("refasm: registered ready differs from the state");
       assert (substitute_now == ((state == READY) && (!forward_armed || forward_done) && !present_valid))
         else $error("refasm: registered substitution differs from the state");
+      assert (forward_expected == (forward_armed && !forward_done && (captured_count == forward_index)))
+        else $error("refasm: registered forward beat differs from the counts");
+      assert (above_return_line == {8{line_stage_valid[2]}})
+        else $error("refasm: return source copy differs from the line stage");
+      for (int n = 0; n < SLOTS; n++) begin
+        assert (above_return_hit[n] == (above_return_valid && (above_return_group == 2'(n / 8))
+                                         && above_return_mask[n % 8]))
+          else $error("refasm: registered return hit differs from the stages");
+      end
       assert (above_hit_any == (above_hit != '0))
         else $error("refasm: registered hit differs from the hits");
       assert (!(cap_valid && forward_expected) || (bottom_edge == ((rows_left == 3'd0) && (beats_left == 8'd0))))
