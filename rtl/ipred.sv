@@ -131,6 +131,7 @@ module ipred
   logic         line_read_valid;
   logic         line_read_ready;
   logic [10:0]  line_read_unit;
+  logic [7:0]   line_read_next_row;
   logic [327:0] line_read_data;
   logic [10:0]  line_corner_unit;
   logic [10:0]  line_corner_data;
@@ -256,6 +257,7 @@ module ipred
     .read_valid        (line_read_valid),
     .read_ready        (line_read_ready),
     .read_unit         (line_read_unit),
+    .read_next_row     (line_read_next_row),
     .read_data         (line_read_data),
     .corner_unit       (line_corner_unit),
     .corner_data       (line_corner_data),
@@ -304,6 +306,7 @@ module ipred
     .line_read_valid        (line_read_valid),
     .line_read_ready        (line_read_ready),
     .line_read_unit         (line_read_unit),
+    .line_read_next_row     (line_read_next_row),
     .line_read_data         (line_read_data),
     .line_corner_unit       (line_corner_unit),
     .line_corner_data       (line_corner_data),

@@ -13,6 +13,7 @@ module ipred_linebuf
   input  logic         read_valid,
   output logic         read_ready,
   input  logic [10:0]  read_unit,
+  input  logic [7:0]   read_next_row,
   output logic [327:0] read_data,
 
   input  logic [10:0]  corner_unit,
@@ -51,12 +52,11 @@ module ipred_linebuf
   // ----------------------------------------------------------------
   // Bank access
   // ----------------------------------------------------------------
-  // A bank below the first unit's bank holds its unit one row further on
+  // A bank below the first unit's bank holds its unit one row further on.
+  // The reader gives that row with its request.
   logic [7:0] write_row_next;
-  logic [7:0] read_row_next;
 
   assign write_row_next = write_unit[10:3] + 8'd1;
-  assign read_row_next  = read_unit[10:3] + 8'd1;
 
   // Requests are registered per bank so that every macro pin is driven
   // straight from a flip-flop placed next to it. Reads and writes both
@@ -87,7 +87,7 @@ module ipred_linebuf
 
       write_offset = 3'(b) - write_unit[2:0];
       write_row    = (3'(b) < write_unit[2:0]) ? write_row_next : write_unit[10:3];
-      read_row     = (3'(b) < read_unit[2:0]) ? read_row_next : read_unit[10:3];
+      read_row     = (3'(b) < read_unit[2:0]) ? read_next_row : read_unit[10:3];
 
       if (write_valid || read_fire) begin
         bank_addr[b] <= write_valid ? write_row : read_row;

@@ -17,6 +17,7 @@ module ipred_refasm
   output logic         line_read_valid,
   input  logic         line_read_ready,
   output logic [10:0]  line_read_unit,
+  output logic [7:0]   line_read_next_row,
   input  logic [327:0] line_read_data,
   output logic [10:0]  line_corner_unit,
   input  logic [10:0]  line_corner_data,
@@ -110,11 +111,15 @@ module ipred_refasm
   logic [5:0]  b_above_units;
   logic [4:0]  b_ar_units;
   logic        b_sb_top;
-  logic [5:0]  b_store_base;
   logic [10:0] b_line_base;
   logic [10:0] b_line_origin;
   logic        b_left_some;
   logic        b_above_some;
+  logic [15:0] b_left_want;
+  logic [15:0] b_above_want;
+  logic [5:0]  b_column_base;
+  logic [5:0]  b_row_base;
+  logic [7:0]  b_line_row [5];
 
   logic        a_valid;
   logic [1:0]  a_plane;
@@ -159,6 +164,48 @@ module ipred_refasm
     end
   end
 
+  // The pairs to read and the read addresses of every pick are worked
+  // out as the block is taken, so that a read request leaves the pick
+  // through a short adder or a select only
+  logic [5:0]  accept_left_units;
+  logic [5:0]  accept_above_units;
+  logic [5:0]  accept_store_base;
+  logic [10:0] accept_line_origin;
+
+  always_comb begin
+    accept_left_units  = 6'(accept_height) + 6'(asm_block.bl_units);
+    accept_above_units = 6'(accept_width) + 6'(asm_block.ar_units);
+    case (asm_block.plane)
+      2'd0:    accept_store_base = 6'd0;
+      2'd1:    accept_store_base = 6'd32;
+      default: accept_store_base = 6'd48;
+    endcase
+    // Luma units stay below 1024 and chroma units below 512
+    case (asm_block.plane)
+      2'd0:    accept_line_origin = {1'b0, accept_x[9:0]};
+      2'd1:    accept_line_origin = {2'b10, accept_x[8:0]};
+      default: accept_line_origin = {2'b11, accept_x[8:0]};
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      for (int k = 0; k < 16; k++) begin
+        b_left_want[k] <= (accept_x != 11'd0) && (6'(2*k) < accept_left_units);
+        if (asm_block.y4 == 5'd0) begin
+          b_above_want[k] <= (accept_y != 11'd0) && (k < 4) && (6'(8*k) < accept_above_units);
+        end else begin
+          b_above_want[k] <= (accept_y != 11'd0) && (6'(2*k) < accept_above_units);
+        end
+      end
+      b_column_base <= accept_store_base + 6'(asm_block.y4);
+      b_row_base    <= accept_store_base + 6'(asm_block.x4);
+      for (int j = 0; j < 5; j++) begin
+        b_line_row[j] <= accept_line_origin[10:3] + 8'(j);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (accept) begin
       b_block       <= asm_block;
@@ -167,27 +214,17 @@ module ipred_refasm
       b_y           <= accept_y;
       b_width       <= accept_width;
       b_height      <= accept_height;
-      b_left_units  <= 6'(accept_height) + 6'(asm_block.bl_units);
-      b_above_units <= 6'(accept_width) + 6'(asm_block.ar_units);
+      b_left_units  <= accept_left_units;
+      b_above_units <= accept_above_units;
       b_ar_units    <= asm_block.ar_units;
       b_sb_top      <= (asm_block.y4 == 5'd0);
       b_left_some   <= (accept_x != 11'd0);
       b_above_some  <= (accept_y != 11'd0);
-      case (asm_block.plane)
-        2'd0:    b_store_base <= 6'd0;
-        2'd1:    b_store_base <= 6'd32;
-        default: b_store_base <= 6'd48;
-      endcase
+      b_line_origin <= accept_line_origin;
       case (asm_block.plane)
         2'd0:    b_line_base <= 11'd0;
         2'd1:    b_line_base <= 11'd1024;
         default: b_line_base <= 11'd1536;
-      endcase
-      // Luma units stay below 1024 and chroma units below 512
-      case (asm_block.plane)
-        2'd0:    b_line_origin <= {1'b0, accept_x[9:0]};
-        2'd1:    b_line_origin <= {2'b10, accept_x[8:0]};
-        default: b_line_origin <= {2'b11, accept_x[8:0]};
       endcase
 
       a_plane   <= b_plane;
@@ -259,14 +296,12 @@ module ipred_refasm
   logic [15:0] left_want;
   logic [15:0] left_fresh;
   logic [15:0] left_pending;
-  logic [15:0] left_open;
   logic [15:0] left_taken;
   logic [15:0] left_rearm;
   logic [3:0]  left_pick;
   logic [15:0] above_want;
   logic [15:0] above_fresh;
   logic [15:0] above_pending;
-  logic [15:0] above_open;
   logic [15:0] above_taken;
   logic [15:0] above_rearm;
   logic [3:0]  above_pick;
@@ -303,7 +338,7 @@ module ipred_refasm
       logic left_covered;
       logic above_covered;
 
-      left_want[k] = (b_x != 11'd0) && (6'(2*k) < b_left_units);
+      left_want[k] = b_left_want[k];
       left_covered = 1'b1;
       for (int j = 0; j < 2; j++) begin
         if ((6'(2*k + j) < b_left_units) && !cover_left[2*k + j]) begin
@@ -314,7 +349,7 @@ module ipred_refasm
 
       above_covered = 1'b1;
       if (b_sb_top) begin
-        above_want[k] = (b_y != 11'd0) && (k < 4) && (6'(8*k) < b_above_units);
+        above_want[k] = b_above_want[k];
         if (k < 4) begin
           for (int j = 0; j < 8; j++) begin
             if ((6'(8*k + j) < b_above_units) && !cover_above[8*k + j]) begin
@@ -323,7 +358,7 @@ module ipred_refasm
           end
         end
       end else begin
-        above_want[k] = (b_y != 11'd0) && (6'(2*k) < b_above_units);
+        above_want[k] = b_above_want[k];
         for (int j = 0; j < 2; j++) begin
           if ((6'(2*k + j) < b_above_units) && !cover_above[2*k + j]) begin
             above_covered = 1'b0;
@@ -331,20 +366,6 @@ module ipred_refasm
         end
       end
       above_fresh[k] = above_want[k] && !above_covered;
-    end
-
-    // The plan cycle reads pair 0 before the cover is known
-    left_open  = plan_q ? left_want : left_pending;
-    above_open = plan_q ? above_want : above_pending;
-    left_pick  = '0;
-    above_pick = '0;
-    for (int k = 15; k >= 0; k--) begin
-      if (left_open[k]) begin
-        left_pick = 4'(k);
-      end
-      if (above_open[k]) begin
-        above_pick = 4'(k);
-      end
     end
 
     // The read enables reach clock gates at the macros, so they come
@@ -358,11 +379,12 @@ module ipred_refasm
     above_taken = (row_fire || line_fire) ? (16'd1 << above_pick) : '0;
 
     column_read_valid = left_fire;
-    column_read_unit  = b_store_base + 6'(b_block.y4) + 6'({left_pick, 1'b0});
-    row_read_valid    = row_fire;
-    row_read_unit     = b_store_base + 6'(b_block.x4) + 6'({above_pick, 1'b0});
-    line_read_valid   = above_fire && b_sb_top;
-    line_read_unit    = {b_line_origin[10:3] + 8'(above_pick[1:0]), b_line_origin[2:0]};
+    column_read_unit   = b_column_base + 6'({left_pick, 1'b0});
+    row_read_valid     = row_fire;
+    row_read_unit      = b_row_base + 6'({above_pick, 1'b0});
+    line_read_valid    = above_fire && b_sb_top;
+    line_read_unit     = {b_line_row[above_pick[1:0]], b_line_origin[2:0]};
+    line_read_next_row = b_line_row[3'(above_pick[1:0]) + 3'd1];
 
     corner_read_plane    = b_plane;
     corner_read_diagonal = 6'(b_x - b_y);
@@ -517,6 +539,28 @@ module ipred_refasm
     end else begin
       left_pending_next  = (left_pending & ~left_taken) | left_rearm;
       above_pending_next = (above_pending & ~above_taken) | above_rearm;
+    end
+  end
+
+  // The pair to read next is the first pending one, registered from the
+  // next pending set. No pair is pending in the plan cycle, which reads
+  // pair 0 before the cover is known, so pair 0 is picked then as well.
+  function automatic logic [3:0] first_pair(input logic [15:0] pairs);
+    first_pair = '0;
+    for (int k = 15; k >= 0; k--) begin
+      if (pairs[k]) begin
+        first_pair = 4'(k);
+      end
+    end
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      left_pick  <= '0;
+      above_pick <= '0;
+    end else begin
+      left_pick  <= first_pair(left_pending_next);
+      above_pick <= first_pair(above_pending_next);
     end
   end
 
@@ -918,11 +962,9 @@ module ipred_refasm
   // Slot classes of B. VP9 and AV1 repeat the picture's last column and
   // row past its edge, so such units take the substitute path.
   logic [SLOTS-1:0] in_left;
-  logic [SLOTS-1:0] in_below;
   logic [SLOTS-1:0] in_above;
   logic [SLOTS-1:0] in_right;
   logic [SLOTS-1:0] inside_left;
-  logic [SLOTS-1:0] inside_above;
 
   // Picture size in luma units
   logic [10:0] picture_width_units;
@@ -935,31 +977,46 @@ module ipred_refasm
     picture_clamp        <= (picture.format == FMT_VP9) || (picture.format == FMT_AV1);
   end
 
-  // Picture-edge limits are registered in PLAN. The class of each slot
-  // is decoded from them and from the block's own registers.
-  logic signed [11:0] above_limit;
-  logic signed [11:0] left_limit;
+  // Slot classes, with the picture-edge limits, are registered in PLAN,
+  // so that the modes start from flip-flops. A slot's own availability,
+  // everything but its intra flag, is registered with them.
+  logic [SLOTS-1:0] left_static_ok;
+  logic [SLOTS-1:0] above_static_ok;
 
   always_ff @(posedge clk) begin
     if (plan_load) begin
-      if (b_plane == 2'd0) begin
-        above_limit <= 12'(picture_width_units) - 12'(b_x);
-        left_limit  <= 12'(picture_height_units) - 12'(b_y);
-      end else begin
-        above_limit <= 12'(picture_width_units >> 1) - 12'(b_x);
-        left_limit  <= 12'(picture_height_units >> 1) - 12'(b_y);
-      end
-    end
-  end
+      logic signed [11:0] above_limit;
+      logic signed [11:0] left_limit;
+      logic               plan_in_left;
+      logic               plan_in_below;
+      logic               plan_in_above;
+      logic               plan_in_right;
+      logic               plan_inside_above;
+      logic               plan_inside_left;
 
-  always_comb begin
-    for (int m = 0; m < SLOTS; m++) begin
-      in_left[m]      = 5'(m) < b_height;
-      in_below[m]     = (5'(m) >= b_height) && (6'(m) < b_left_units);
-      in_above[m]     = 5'(m) < b_width;
-      in_right[m]     = (5'(m) >= b_width) && (6'(m) < b_above_units);
-      inside_above[m] = !picture_clamp || (12'(m) < above_limit);
-      inside_left[m]  = !picture_clamp || (12'(m) < left_limit);
+      if (b_plane == 2'd0) begin
+        above_limit = 12'(picture_width_units) - 12'(b_x);
+        left_limit  = 12'(picture_height_units) - 12'(b_y);
+      end else begin
+        above_limit = 12'(picture_width_units >> 1) - 12'(b_x);
+        left_limit  = 12'(picture_height_units >> 1) - 12'(b_y);
+      end
+
+      for (int m = 0; m < SLOTS; m++) begin
+        plan_in_left      = 5'(m) < b_height;
+        plan_in_below     = (5'(m) >= b_height) && (6'(m) < b_left_units);
+        plan_in_above     = 5'(m) < b_width;
+        plan_in_right     = (5'(m) >= b_width) && (6'(m) < b_above_units);
+        plan_inside_above = !picture_clamp || (12'(m) < above_limit);
+        plan_inside_left  = !picture_clamp || (12'(m) < left_limit);
+
+        in_left[m]         <= plan_in_left;
+        in_above[m]        <= plan_in_above;
+        in_right[m]        <= plan_in_right;
+        inside_left[m]     <= plan_inside_left;
+        left_static_ok[m]  <= (plan_in_left ? b_block.left_avail : plan_in_below) && plan_inside_left;
+        above_static_ok[m] <= (plan_in_above ? b_block.above_avail : plan_in_right) && plan_inside_above;
+      end
     end
   end
 
@@ -979,10 +1036,8 @@ module ipred_refasm
     base = picture.depth10 ? 10'd512 : 10'd128;
 
     for (int m = 0; m < SLOTS; m++) begin
-      left_unit_ok[m]  = (in_left[m] ? b_block.left_avail : in_below[m]) && (!picture.constrained || left_flag[m])
-                      && inside_left[m];
-      above_unit_ok[m] = (in_above[m] ? b_block.above_avail : in_right[m]) && (!picture.constrained || above_flag[m])
-                      && inside_above[m];
+      left_unit_ok[m]  = left_static_ok[m] && (!picture.constrained || left_flag[m]);
+      above_unit_ok[m] = above_static_ok[m] && (!picture.constrained || above_flag[m]);
     end
     corner_ok  = b_block.corner_avail && (!picture.constrained || corner_flag);
     any_ok     = (left_unit_ok != '0) || (above_unit_ok != '0) || corner_ok;
@@ -1256,6 +1311,10 @@ module ipred_refasm
                                          && above_return_mask[n % 8]))
           else $error("refasm: registered return hit differs from the stages");
       end
+      assert (!plan_q || ((left_pending == '0) && (above_pending == '0)))
+        else $error("refasm: pairs pending in the plan cycle");
+      assert ((left_pick == first_pair(left_pending)) && (above_pick == first_pair(above_pending)))
+        else $error("refasm: registered pick differs from the pending pairs");
       assert (above_hit_any == (above_hit != '0))
         else $error("refasm: registered hit differs from the hits");
       assert (!(cap_valid && forward_expected) || (bottom_edge == ((rows_left == 3'd0) && (beats_left == 8'd0))))
