@@ -71,18 +71,51 @@ module ipred_dcsum
     return (part == 0) ? 1 : part_last(part - 1) + 1;
   endfunction
 
+  // one row of full adders, the carry word shifted up
+  function automatic logic [25:0] full_adders(input logic [12:0] a, input logic [12:0] b, input logic [12:0] c);
+    return {a ^ b ^ c, 13'((a & b) | (a & c) | (b & c)) << 1};
+  endfunction
+
+  // eight samples reduced to two words by four rows of full adders, then added
+  function automatic logic [12:0] eight_sum(input logic [79:0] values);
+    logic [12:0] row [8];
+    logic [25:0] first;
+    logic [25:0] second;
+    logic [25:0] third;
+    logic [25:0] fourth;
+    logic [25:0] fifth;
+    logic [25:0] sixth;
+
+    for (int i = 0; i < 8; i++) begin
+      row[i] = 13'(values[i*10 +: 10]);
+    end
+    first  = full_adders(row[0], row[1], row[2]);
+    second = full_adders(row[3], row[4], row[5]);
+    third  = full_adders(first[25:13], first[12:0], second[25:13]);
+    fourth = full_adders(second[12:0], row[6], row[7]);
+    fifth  = full_adders(third[25:13], third[12:0], fourth[25:13]);
+    sixth  = full_adders(fifth[25:13], fifth[12:0], fourth[12:0]);
+    return sixth[25:13] + sixth[12:0];
+  endfunction
+
   logic [12:0] top_part  [PARTS];
   logic [12:0] left_part [PARTS];
 
   for (genvar k = 0; k < PARTS; k++) begin : g_part
+    logic [79:0] top_samples;
+    logic [79:0] left_samples;
+
     always_comb begin
-      top_part[k]  = '0;
-      left_part[k] = '0;
+      top_samples  = '0;
+      left_samples = '0;
       for (int p = part_first(k); p <= part_last(k); p++) begin
-        top_part[k]  = top_part[k] + 13'(sample(array_q, p));
-        left_part[k] = left_part[k] + 13'(sample(array_q, -p));
+        top_samples[(p - part_first(k))*10 +: 10]  = sample(array_q, p);
+        left_samples[(p - part_first(k))*10 +: 10] = sample(array_q, -p);
       end
     end
+
+    assign top_part[k]  = eight_sum(top_samples);
+    assign left_part[k] = eight_sum(left_samples);
   end
 
   // ----------------------------------------------------------------
@@ -153,13 +186,13 @@ module ipred_dcsum
   // Corner candidates for every block size
   // ----------------------------------------------------------------
   // Candidate i belongs to an edge of 4 << i samples: the sample at the
-  // edge's end, the one beyond it and that one smoothed.
-  logic [9:0] end_top     [5];
-  logic [9:0] end_left    [5];
-  logic [9:0] beyond_top  [4];
-  logic [9:0] beyond_left [4];
-  logic [9:0] smooth_top  [4];
-  logic [9:0] smooth_left [4];
+  // edge's end and the two beyond it.
+  logic [9:0] end_top      [5];
+  logic [9:0] end_left     [5];
+  logic [9:0] beyond_top   [4];
+  logic [9:0] beyond_left  [4];
+  logic [9:0] further_top  [4];
+  logic [9:0] further_left [4];
 
   for (genvar i = 0; i < 5; i++) begin : g_end
     assign end_top[i]  = sample(array_q, 4 << i);
@@ -169,25 +202,13 @@ module ipred_dcsum
   for (genvar i = 0; i < 4; i++) begin : g_beyond
     assign beyond_top[i]  = sample(array_q, (4 << i) + 1);
     assign beyond_left[i] = sample(array_q, -(4 << i) - 1);
-    assign smooth_top[i]  = 10'(({2'b00, sample(array_q, 4 << i)} + {1'b0, sample(array_q, (4 << i) + 1), 1'b0}
-                                 + {2'b00, sample(array_q, (4 << i) + 2)} + 12'd2) >> 2);
-    assign smooth_left[i] = 10'(({2'b00, sample(array_q, -(4 << i))} + {1'b0, sample(array_q, -(4 << i) - 1), 1'b0}
-                                 + {2'b00, sample(array_q, -(4 << i) - 2)} + 12'd2) >> 2);
+    assign further_top[i]  = sample(array_q, (4 << i) + 2);
+    assign further_left[i] = sample(array_q, -(4 << i) - 2);
   end
 
-  // ----------------------------------------------------------------
-  // Strong corners
-  // ----------------------------------------------------------------
-  // The ramp sample 64 c + 33 (end - c) + 32 is summed as 31 c + 33 end + 32.
-  logic [9:0]  corner;
-  logic [11:0] top_right_strong;
-  logic [11:0] bottom_left_strong;
+  logic [9:0] corner;
 
-  assign corner             = sample(array_q, 0);
-  assign top_right_strong   = {10'(({2'b00, corner, 5'd0} - {7'd0, corner} + {2'b00, sample(array_q, 64), 5'd0}
-                                    + {7'd0, sample(array_q, 64)} + 17'd32) >> 6), 2'b00};
-  assign bottom_left_strong = {10'(({2'b00, corner, 5'd0} - {7'd0, corner} + {2'b00, sample(array_q, -64), 5'd0}
-                                    + {7'd0, sample(array_q, -64)} + 17'd32) >> 6), 2'b00};
+  assign corner = sample(array_q, 0);
 
   // ----------------------------------------------------------------
   // Size selects
@@ -322,15 +343,13 @@ module ipred_dcsum
   logic [9:0]         end_left_q    [5];
   logic [9:0]         beyond_top_q  [4];
   logic [9:0]         beyond_left_q [4];
-  logic [9:0]         smooth_top_q  [4];
-  logic [9:0]         smooth_left_q [4];
+  logic [9:0]         further_top_q  [4];
+  logic [9:0]         further_left_q [4];
   logic [4:0]         end_top_select_q;
   logic [4:0]         end_left_select_q;
   logic [3:0]         beyond_select_q;
   logic               planar_q;
   logic               filtered_q;
-  logic [11:0]        top_right_strong_q;
-  logic [11:0]        bottom_left_strong_q;
   logic               strong_allowed_q;
   logic [9:0]         corner_a_q;
 
@@ -380,16 +399,14 @@ module ipred_dcsum
     for (int i = 0; i < 4; i++) begin
       beyond_top_q[i]  <= beyond_top[i];
       beyond_left_q[i] <= beyond_left[i];
-      smooth_top_q[i]  <= smooth_top[i];
-      smooth_left_q[i] <= smooth_left[i];
+      further_top_q[i]  <= further_top[i];
+      further_left_q[i] <= further_left[i];
     end
     end_top_select_q     <= end_top_select;
     end_left_select_q    <= end_left_select;
     beyond_select_q      <= beyond_select;
     planar_q             <= planar;
     filtered_q           <= planar && const_filtered;
-    top_right_strong_q   <= top_right_strong;
-    bottom_left_strong_q <= bottom_left_strong;
     strong_allowed_q     <= strong_allowed;
     corner_a_q           <= corner;
   end
@@ -585,10 +602,25 @@ module ipred_dcsum
   assign gradient_v_carry = g_level[LEVELS].v_row[1];
 
   // ----------------------------------------------------------------
+  // Strong corners
+  // ----------------------------------------------------------------
+  // The ramp sample 64 c + 33 (end - c) + 32 is summed as 31 c + 33 end
+  // + 32, from the corner and the samples 64 away.
+  logic [11:0] top_right_strong;
+  logic [11:0] bottom_left_strong;
+
+  assign top_right_strong   = {10'(({2'b00, corner_a_q, 5'd0} - {7'd0, corner_a_q} + {2'b00, end_top_q[4], 5'd0}
+                                    + {7'd0, end_top_q[4]} + 17'd32) >> 6), 2'b00};
+  assign bottom_left_strong = {10'(({2'b00, corner_a_q, 5'd0} - {7'd0, corner_a_q} + {2'b00, end_left_q[4], 5'd0}
+                                    + {7'd0, end_left_q[4]} + 17'd32) >> 6), 2'b00};
+
+  // ----------------------------------------------------------------
   // Planar and plane corners
   // ----------------------------------------------------------------
   logic [9:0]  end_top_value;
   logic [9:0]  end_left_value;
+  logic [9:0]  smooth_top [4];
+  logic [9:0]  smooth_left [4];
   logic [9:0]  beyond_top_value;
   logic [9:0]  beyond_left_value;
   logic [11:0] top_right_value;
@@ -596,6 +628,13 @@ module ipred_dcsum
   logic        use_strong;
   logic [11:0] top_right_chosen;
   logic [11:0] bottom_left_chosen;
+
+  for (genvar i = 0; i < 4; i++) begin : g_smooth
+    assign smooth_top[i]  = 10'(({2'b00, end_top_q[i]} + {1'b0, beyond_top_q[i], 1'b0} + {2'b00, further_top_q[i]}
+                                 + 12'd2) >> 2);
+    assign smooth_left[i] = 10'(({2'b00, end_left_q[i]} + {1'b0, beyond_left_q[i], 1'b0} + {2'b00, further_left_q[i]}
+                                 + 12'd2) >> 2);
+  end
 
   always_comb begin
     end_top_value     = '0;
@@ -608,8 +647,8 @@ module ipred_dcsum
     end
     for (int i = 0; i < 4; i++) begin
       if (beyond_select_q[i]) begin
-        beyond_top_value  = beyond_top_value | (filtered_q ? smooth_top_q[i] : beyond_top_q[i]);
-        beyond_left_value = beyond_left_value | (filtered_q ? smooth_left_q[i] : beyond_left_q[i]);
+        beyond_top_value  = beyond_top_value | (filtered_q ? smooth_top[i] : beyond_top_q[i]);
+        beyond_left_value = beyond_left_value | (filtered_q ? smooth_left[i] : beyond_left_q[i]);
       end
     end
   end
@@ -618,8 +657,8 @@ module ipred_dcsum
   assign top_right_value    = {planar_q ? beyond_top_value : end_top_value, 2'b00};
   assign bottom_left_value  = {planar_q ? beyond_left_value : end_left_value, 2'b00};
   assign use_strong         = strong_allowed_q && strong_flat;
-  assign top_right_chosen   = use_strong ? top_right_strong_q : top_right_value;
-  assign bottom_left_chosen = use_strong ? bottom_left_strong_q : bottom_left_value;
+  assign top_right_chosen   = use_strong ? top_right_strong : top_right_value;
+  assign bottom_left_chosen = use_strong ? bottom_left_strong : bottom_left_value;
 
   // ----------------------------------------------------------------
   // Slope constants and cases
@@ -652,9 +691,10 @@ module ipred_dcsum
     endcase
   endfunction
 
-  // separate copies for the four scaled rows of a slope
-  function automatic logic [11:0] scale_copies(input logic [3:0] slope);
-    return {slope[3], slope[0], slope, slope[3], slope[0], slope};
+  // separate copies for the four scaled rows of a slope, and for the low
+  // and high half of each row
+  function automatic logic [23:0] scale_copies(input logic [3:0] slope);
+    return {2{slope[3], slope[0], slope, slope[3], slope[0], slope}};
   endfunction
 
   logic signed [25:0] slope_constants [8];
@@ -698,15 +738,19 @@ module ipred_dcsum
   // Stage B registers
   // ----------------------------------------------------------------
   // The DC sum is registered in three copies, for the third, the fifth and
-  // the plain shift, to split its fanout. Synthesis keeps them apart.
+  // the plain shift, and the shifts of the third and the fifth in two, one
+  // for each half of the shifted sum, to split their fanout. Synthesis
+  // keeps the copies apart.
   logic [17:0]        dc_sum_q;
   (* keep *)
   logic [17:0]        dc_third_sum_q;
   (* keep *)
   logic [17:0]        dc_fifth_sum_q;
   logic [7:0]         direct_shift_q;
-  logic [3:0]         third_shift_q;
-  logic [2:0]         fifth_shift_q;
+  (* keep *)
+  logic [7:0]         third_shift_q;
+  (* keep *)
+  logic [5:0]         fifth_shift_q;
   logic               dc_fill_q;
   logic               chroma_q;
   logic [9:0]         half_q;
@@ -722,9 +766,9 @@ module ipred_dcsum
   (* keep *)
   logic [3:0]         slope_h_q;
   (* keep *)
-  logic [11:0]        scale_w_q;
+  logic [23:0]        scale_w_q;
   (* keep *)
-  logic [11:0]        scale_h_q;
+  logic [23:0]        scale_h_q;
   logic signed [25:0] slope_constant_w_q;
   logic signed [25:0] slope_constant_h_q;
   logic               parity_b_q;
@@ -735,8 +779,8 @@ module ipred_dcsum
     dc_third_sum_q     <= dc_sum;
     dc_fifth_sum_q     <= dc_sum;
     direct_shift_q     <= direct_shift;
-    third_shift_q      <= third_shift;
-    fifth_shift_q      <= fifth_shift;
+    third_shift_q      <= {2{third_shift}};
+    fifth_shift_q      <= {2{fifth_shift}};
     dc_fill_q          <= dc_fill;
     chroma_q           <= chroma_a_q;
     half_q             <= half;
@@ -785,10 +829,12 @@ module ipred_dcsum
       dc_plain = dc_plain | (direct_shift_q[k] ? 10'(dc_sum_q >> k) : 10'd0);
     end
     for (int k = 2; k <= 5; k++) begin
-      third_sum = third_sum | (third_shift_q[k-2] ? 13'(dc_third_sum_q >> k) : 13'd0);
+      third_sum[6:0]  = third_sum[6:0] | (third_shift_q[k-2] ? 7'(dc_third_sum_q >> k) : 7'd0);
+      third_sum[12:7] = third_sum[12:7] | (third_shift_q[k+2] ? 6'(dc_third_sum_q >> (k + 7)) : 6'd0);
     end
     for (int k = 2; k <= 4; k++) begin
-      fifth_sum = fifth_sum | (fifth_shift_q[k-2] ? 13'(dc_fifth_sum_q >> k) : 13'd0);
+      fifth_sum[6:0]  = fifth_sum[6:0] | (fifth_shift_q[k-2] ? 7'(dc_fifth_sum_q >> k) : 7'd0);
+      fifth_sum[12:7] = fifth_sum[12:7] | (fifth_shift_q[k+1] ? 6'(dc_fifth_sum_q >> (k + 7)) : 6'd0);
     end
   end
 
@@ -810,8 +856,13 @@ module ipred_dcsum
   // ----------------------------------------------------------------
   // Plane slopes
   // ----------------------------------------------------------------
+  // a row gated by one select copy for its low half and one for its high half
+  function automatic logic [25:0] halves(input logic [25:0] row, input logic low, input logic high);
+    return {high ? row[25:13] : 13'd0, low ? row[12:0] : 13'd0};
+  endfunction
+
   function automatic logic signed [14:0] plane_slope(input logic [WIDTH-1:0] sum, input logic [WIDTH-1:0] carry,
-                                                     input logic [11:0] scale, input logic [3:0] slope,
+                                                     input logic [23:0] scale, input logic [3:0] slope,
                                                      input logic signed [25:0] constant);
     logic [25:0]        sum_high;
     logic [25:0]        sum_middle;
@@ -820,12 +871,12 @@ module ipred_dcsum
     logic signed [25:0] scaled;
 
     // sum and carry are scaled apart, so that their carry joins the rest
-    sum_high     = (scale[0] ? 26'(sum) << 3 : 26'd0) | (scale[1] ? 26'(sum) << 4 : 26'd0)
-                 | (scale[2] ? 26'(sum) << 2 : 26'd0) | (scale[3] ? 26'(sum) << 3 : 26'd0);
-    sum_middle   = (scale[4] ? 26'(sum) << 2 : 26'd0) | (scale[5] ? 26'(sum) << 1 : 26'd0);
-    carry_high   = (scale[6] ? 26'(carry) << 3 : 26'd0) | (scale[7] ? 26'(carry) << 4 : 26'd0)
-                 | (scale[8] ? 26'(carry) << 2 : 26'd0) | (scale[9] ? 26'(carry) << 3 : 26'd0);
-    carry_middle = (scale[10] ? 26'(carry) << 2 : 26'd0) | (scale[11] ? 26'(carry) << 1 : 26'd0);
+    sum_high     = halves(26'(sum) << 3, scale[0], scale[12]) | halves(26'(sum) << 4, scale[1], scale[13])
+                 | halves(26'(sum) << 2, scale[2], scale[14]) | halves(26'(sum) << 3, scale[3], scale[15]);
+    sum_middle   = halves(26'(sum) << 2, scale[4], scale[16]) | halves(26'(sum) << 1, scale[5], scale[17]);
+    carry_high   = halves(26'(carry) << 3, scale[6], scale[18]) | halves(26'(carry) << 4, scale[7], scale[19])
+                 | halves(26'(carry) << 2, scale[8], scale[20]) | halves(26'(carry) << 3, scale[9], scale[21]);
+    carry_middle = halves(26'(carry) << 2, scale[10], scale[22]) | halves(26'(carry) << 1, scale[11], scale[23]);
     scaled       = $signed(sum_high + sum_middle + 26'(sum) + carry_high + carry_middle + 26'(carry) + constant);
     plane_slope  = (slope[0] ? 15'(scaled >>> 2) : 15'd0) | (slope[1] ? 15'(scaled >>> 5) : 15'd0)
                  | (slope[2] ? 15'(scaled >>> 6) : 15'd0) | (slope[3] ? 15'(scaled >>> 10) : 15'd0);
