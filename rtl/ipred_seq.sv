@@ -482,7 +482,6 @@ module ipred_seq
       ev_pic_start <= 1'b0;
       ev_pic_done  <= 1'b0;
       ev_desc_err  <= 1'b0;
-      ev_err_info  <= '0;
       ev_resid_err <= 1'b0;
     end else begin
       ev_pic_start <= 1'b0;
@@ -515,13 +514,11 @@ module ipred_seq
             end else begin
               picture_open <= 1'b0;
               ev_desc_err  <= 1'b1;
-              ev_err_info  <= {ERR_PICTURE, kind};
             end
           end
           KIND_SUPERBLOCK: begin
             if (!picture_open || !sb_inside) begin
               ev_desc_err <= 1'b1;
-              ev_err_info <= {ERR_NO_PICTURE, kind};
             end else begin
               sb_open <= 1'b1;
               sb_x_q  <= word[55:44];
@@ -532,13 +529,11 @@ module ipred_seq
           KIND_PASS: begin
             if (block_reason != 4'd0) begin
               ev_desc_err <= 1'b1;
-              ev_err_info <= {block_reason, kind};
             end
           end
           KIND_END: begin
             if (!picture_open) begin
               ev_desc_err <= 1'b1;
-              ev_err_info <= {ERR_NO_PICTURE, kind};
             end else begin
               picture_open <= 1'b0;
               sb_open      <= 1'b0;
@@ -548,10 +543,26 @@ module ipred_seq
           end
           default: begin
             ev_desc_err <= 1'b1;
-            ev_err_info <= {ERR_KIND, kind};
           end
         endcase
       end
+    end
+  end
+
+  // The reason is loaded every cycle and read only with ev_desc_err, so
+  // that the checks do not reach its enable
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev_err_info <= '0;
+    end else begin
+      case (kind)
+        KIND_PICTURE:    ev_err_info <= {ERR_PICTURE, kind};
+        KIND_SUPERBLOCK: ev_err_info <= {ERR_NO_PICTURE, kind};
+        KIND_INTRA,
+        KIND_PASS:       ev_err_info <= {block_reason, kind};
+        KIND_END:        ev_err_info <= {ERR_NO_PICTURE, kind};
+        default:         ev_err_info <= {ERR_KIND, kind};
+      endcase
     end
   end
 
