@@ -60,23 +60,30 @@ module ipred_lane (
   // come with the beat constant.
 
   // The beat's form is registered in every lane to keep its fanout local,
-  // and decoded into one flag for each select. The registers carry keep,
+  // decoded into one flag for each select. The registers carry keep,
   // because flat synthesis merges flip-flops with equal inputs and would
-  // drive all 16 lanes from one copy.
+  // drive all 16 lanes from one copy. Kept mode codes of two bits made
+  // the FSM extraction of synthesis fail, so only flags are registered.
   (* keep *) logic        first_tap1_q;
   (* keep *) logic [2:0]  base_select_q;
-  (* keep *) logic [1:0]  first_mode_s2_q;
-  (* keep *) logic [1:0]  second_mode_s2_q;
+  (* keep *) logic        first_plane_s2_q;
+  (* keep *) logic        first_weight0_s2_q;
+  (* keep *) logic        second_constant_s2_q;
+  (* keep *) logic        second_plane_s2_q;
+  (* keep *) logic        second_weight2_s2_q;
   (* keep *) logic        base_wide_s2_q;
   (* keep *) logic        base_gated_s2_q;
 
   always_ff @(posedge clk) begin
-    first_tap1_q     <= first_tap1;
-    base_select_q    <= {base_from == BASE_ROW, base_from == BASE_TAP0, base_from == BASE_TAP1};
-    first_mode_s2_q  <= first_mode;
-    second_mode_s2_q <= second_mode;
-    base_wide_s2_q   <= base_wide;
-    base_gated_s2_q  <= base_gated;
+    first_tap1_q         <= first_tap1;
+    base_select_q        <= {base_from == BASE_ROW, base_from == BASE_TAP0, base_from == BASE_TAP1};
+    first_plane_s2_q     <= (first_mode == FIRST_PLANE);
+    first_weight0_s2_q   <= (first_mode == FIRST_DIFFERENCE);
+    second_constant_s2_q <= (second_mode == SECOND_CONSTANT);
+    second_plane_s2_q    <= (second_mode == SECOND_PLANE);
+    second_weight2_s2_q  <= (second_mode == SECOND_DIFFERENCE);
+    base_wide_s2_q       <= base_wide;
+    base_gated_s2_q      <= base_gated;
   end
 
   logic [11:0]        base;
@@ -103,14 +110,14 @@ module ipred_lane (
   (* keep *) logic base_gated_q;
 
   always_ff @(posedge clk) begin
-    first_plane_a_q     <= (first_mode_s2_q == FIRST_PLANE);
-    first_plane_b_q     <= (first_mode_s2_q == FIRST_PLANE);
-    first_weight0_q     <= (first_mode_s2_q == FIRST_DIFFERENCE);
-    first_weight2_q     <= (first_mode_s2_q == FIRST_PLANE);
-    second_constant_q   <= (second_mode_s2_q == SECOND_CONSTANT);
-    second_plane_q      <= (second_mode_s2_q == SECOND_PLANE);
-    second_weight2_q    <= (second_mode_s2_q == SECOND_DIFFERENCE);
-    second_weight3_q    <= (second_mode_s2_q == SECOND_CONSTANT) || (second_mode_s2_q == SECOND_PLANE);
+    first_plane_a_q     <= first_plane_s2_q;
+    first_plane_b_q     <= first_plane_s2_q;
+    first_weight0_q     <= first_weight0_s2_q;
+    first_weight2_q     <= first_plane_s2_q;
+    second_constant_q   <= second_constant_s2_q;
+    second_plane_q      <= second_plane_s2_q;
+    second_weight2_q    <= second_weight2_s2_q;
+    second_weight3_q    <= second_constant_s2_q || second_plane_s2_q;
     base_wide_q         <= base_wide_s2_q;
     base_gated_q        <= base_gated_s2_q;
     first_tap_q         <= tap0;
