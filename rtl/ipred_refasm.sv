@@ -631,6 +631,7 @@ module ipred_refasm
   logic [1:0]   row_phase;
   logic [REACH+SLOTS-1:0] left_place;
   logic [REACH+SLOTS-1:0] left_place_tile;
+  logic                   left_place_any;
   logic signed [7:0]      above_target;
   logic         right_edge;
   logic         bottom_edge;
@@ -697,6 +698,24 @@ module ipred_refasm
         left_place      <= left_place_tile << tile_shift;
         left_place_tile <= left_place_tile << tile_shift;
         above_target    <= a_dx;
+      end
+    end
+  end
+
+  // Whether the right column's place lies among B's slots is registered
+  // with the place, because it gates the forward select of every left slot
+  always_ff @(posedge clk) begin
+    if (plan_load) begin
+      left_place_any <= $unsigned(a_dy) < 8'(SLOTS);
+    end else if (forward_beat_seen) begin
+      if (beats_left != 8'd0) begin
+        if (3'(row_phase) + row_step >= 3'd4) begin
+          left_place_any <= left_place[REACH-1 +: SLOTS] != '0;
+        end
+      end else if (columns_left != 3'd0) begin
+        left_place_any <= left_place_tile[REACH +: SLOTS] != '0;
+      end else begin
+        left_place_any <= (left_place_tile << tile_shift) >> REACH != '0;
       end
     end
   end
@@ -776,8 +795,7 @@ module ipred_refasm
       bottom_samples = cap_samples;
     end
 
-    left_forward_now    = cap_valid && forward_expected && forward_left && right_edge
-                       && (left_place[REACH +: SLOTS] != '0);
+    left_forward_now    = cap_valid && forward_expected && forward_left && right_edge && left_place_any;
     above_forward_now   = cap_valid && forward_expected && forward_above && bottom_edge && above_hit_any;
     forward_left_write  = {SLOTS{left_forward_now}} & left_place[REACH +: SLOTS];
     forward_left_mask   = right_mask;
@@ -883,9 +901,21 @@ module ipred_refasm
   // the forward data exist only in that cycle. The left side shares one
   // write bus. The above slots pick their source themselves, so that the
   // forward decision reaches only their enables.
-  logic        left_clash;
-  logic        above_clash;
-  logic [39:0] left_bus [2];
+  logic             left_clash;
+  logic             above_clash;
+  logic [SLOTS-1:0] column_return_hit;
+  logic [39:0]      left_bus [2];
+
+  // Left slots that a column return fills, decoded a stage ahead
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      column_return_hit <= '0;
+    end else begin
+      for (int m = 0; m < SLOTS; m++) begin
+        column_return_hit[m] <= column_stage_valid[0] && (column_stage_pair[0] == 4'(m / 2));
+      end
+    end
+  end
 
   always_comb begin
     left_clash  = column_stage_valid[1] && left_forward_now;
@@ -902,7 +932,7 @@ module ipred_refasm
   for (genvar m = 0; m < SLOTS; m++) begin : g_left
     logic read_hit;
     logic fill;
-    assign read_hit = column_stage_valid[1] && (column_stage_pair[1] == 4'(m / 2)) && !(mask_left[m] && mask_on) && !left_clash;
+    assign read_hit = column_return_hit[m] && !(mask_left[m] && mask_on) && !left_forward_now;
     assign fill     = left_fill_now[m];
 
     always_ff @(posedge clk) begin
@@ -1315,6 +1345,12 @@ module ipred_refasm
         else $error("refasm: pairs pending in the plan cycle");
       assert ((left_pick == first_pair(left_pending)) && (above_pick == first_pair(above_pending)))
         else $error("refasm: registered pick differs from the pending pairs");
+      assert (!forward_expected || (left_place_any == (left_place[REACH +: SLOTS] != '0)))
+        else $error("refasm: registered place flag differs from the place");
+      for (int m = 0; m < SLOTS; m++) begin
+        assert (column_return_hit[m] == (column_stage_valid[1] && (column_stage_pair[1] == 4'(m / 2))))
+          else $error("refasm: registered column hit differs from the stages");
+      end
       assert (above_hit_any == (above_hit != '0))
         else $error("refasm: registered hit differs from the hits");
       assert (!(cap_valid && forward_expected) || (bottom_edge == ((rows_left == 3'd0) && (beats_left == 8'd0))))
