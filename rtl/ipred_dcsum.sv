@@ -276,16 +276,18 @@ module ipred_dcsum
   assign top_corrected  = use_top && h264_filtered;
   assign left_corrected = use_left && h264_filtered;
 
-  // constant parts of the corrections, a quarter of each rounded down
-  logic signed [12:0] correction_offset;
+  // constant parts of the corrections, a quarter of each rounded down,
+  // with 1024 added
+  logic [12:0] correction_constant;
 
   always_comb begin
-    correction_offset = '0;
-    if (top_corrected) begin
-      correction_offset = corner_avail ? -13'sd514 : -13'sd258;
-    end
-    if (left_corrected) begin
-      correction_offset = correction_offset + (corner_avail ? -13'sd258 : -13'sd2);
+    correction_constant = 13'd1024;
+    if (top_corrected && left_corrected) begin
+      correction_constant = corner_avail ? 13'd252 : 13'd764;
+    end else if (top_corrected) begin
+      correction_constant = corner_avail ? 13'd510 : 13'd766;
+    end else if (left_corrected) begin
+      correction_constant = corner_avail ? 13'd766 : 13'd1022;
     end
   end
 
@@ -355,7 +357,10 @@ module ipred_dcsum
 
   // Parts outside the used edges are cleared here, away from the sum. An
   // H.264 Intra 8x8 edge is 8 wide, so its correction rows take the top
-  // parts 2 to 8, which it leaves clear.
+  // parts 2 to 8, which it leaves clear. The corner sample, which both
+  // corrections can hold, takes one part, doubled when both apply. The
+  // constants take another, with the 1024 added to them taken back from
+  // the offset, to keep the block's controls off any adder.
   always_ff @(posedge clk) begin
     for (int k = 0; k < PARTS; k++) begin
       top_part_q[k]  <= (use_top && (1 << log2_w) >= part_last(k)) ? top_part[k] : 13'd0;
@@ -365,18 +370,21 @@ module ipred_dcsum
       top_part_q[2] <= 13'(sample(array_q, 9) >> 2);
       top_part_q[3] <= {5'd0, 8'(~sample(array_q, 8) >> 2)};
     end
+    if ((top_corrected || left_corrected) && corner_avail) begin
+      top_part_q[4] <= (top_corrected && left_corrected) ? 13'(sample(array_q, 0) >> 2) << 1
+                                                         : 13'(sample(array_q, 0) >> 2);
+    end
     if (top_corrected && corner_avail) begin
-      top_part_q[4] <= 13'(sample(array_q, 0) >> 2);
       top_part_q[5] <= {5'd0, 8'(~sample(array_q, 1) >> 2)};
     end
     if (left_corrected && corner_avail) begin
-      top_part_q[6] <= 13'(sample(array_q, 0) >> 2);
       top_part_q[7] <= {5'd0, 8'(~sample(array_q, -1) >> 2)};
     end
     if (top_corrected || left_corrected) begin
+      top_part_q[6] <= correction_constant;
       top_part_q[8] <= (top_corrected ? 13'(top_carry) : 13'd0) + (left_corrected ? 13'(left_carry) : 13'd0);
     end
-    dc_offset_q          <= $signed({5'd0, dc_offset}) + correction_offset;
+    dc_offset_q          <= $signed({5'd0, dc_offset}) - ((top_corrected || left_corrected) ? 13'sd1024 : 13'sd0);
     dc_shift_a_q         <= dc_shift;
     dc_none_a_q          <= !both_edges && !above_avail && !left_avail;
     divisor_a_q          <= (dc_mode == DC_AV1 && both_edges) ? ratio : 2'd0;
