@@ -117,6 +117,7 @@ module ipred_refasm
   logic        b_above_some;
   logic [15:0] b_left_want;
   logic [15:0] b_above_want;
+  logic [5:0]  b_diagonal;
   logic [5:0]  b_column_base;
   logic [5:0]  b_row_base;
   logic [7:0]  b_line_row [5];
@@ -198,6 +199,7 @@ module ipred_refasm
           b_above_want[k] <= (accept_y != 11'd0) && (6'(2*k) < accept_above_units);
         end
       end
+      b_diagonal    <= 6'(accept_x - accept_y);
       b_column_base <= accept_store_base + 6'(asm_block.y4);
       b_row_base    <= accept_store_base + 6'(asm_block.x4);
       for (int j = 0; j < 5; j++) begin
@@ -387,7 +389,7 @@ module ipred_refasm
     line_read_next_row = b_line_row[3'(above_pick[1:0]) + 3'd1];
 
     corner_read_plane    = b_plane;
-    corner_read_diagonal = 6'(b_x - b_y);
+    corner_read_diagonal = b_diagonal;
     line_corner_unit     = b_line_base + b_x - 11'd1;
 
     fetch_done = (state == FETCH) && (left_pending == '0) && (above_pending == '0)
