@@ -1471,24 +1471,26 @@ module ipred_angle
   logic signed [9:0] base2;
   logic signed [9:0] base3;
   logic signed [9:0] base_q;
-  logic signed [9:0] base2_q;
-  logic signed [9:0] base3_q;
   logic signed [9:0] second_base_q;
 
+  // Only beat 0 reads the table in the cycle of the take. Beats 1 to 3
+  // read it from the registered block.
   assign base0 = first_base(decoded, 2'd0, take_tile_w);
-  assign base1 = first_base(decoded, 2'd1, take_tile_w);
-  assign base2 = first_base(decoded, 2'd2, take_tile_w);
-  assign base3 = first_base(decoded, 2'd3, take_tile_w);
+  assign base1 = first_base(params_q, 2'd1, tile_w_log2);
+  assign base2 = first_base(params_q, 2'd2, tile_w_log2);
+  assign base3 = first_base(params_q, 2'd3, tile_w_log2);
 
+  logic signed [9:0] next_base;
   logic signed [9:0] issue_start;
 
-  assign issue_start = take ? base0 : base_q;
+  assign next_base   = (beat_q == 8'd1) ? base1 : base_q;
+  assign issue_start = take ? base0 : next_base;
 
   // raw span starts two samples before the span, half as far for doubled arrays
   logic signed [9:0] raw_start;
   logic [8:0]        issue_span;
 
-  assign raw_start  = params_q.doubled ? ((base_q >>> 1) - 10'sd2) : (base_q - 10'sd2);
+  assign raw_start  = params_q.doubled ? ((next_base >>> 1) - 10'sd2) : (next_base - 10'sd2);
   assign issue_span = take ? first_span(decoded, take_tile_w) : 9'(raw_start + 10'sd136);
 
   // ----------------------------------------------------------------
@@ -1501,7 +1503,6 @@ module ipred_angle
   for (genvar k = 0; k < 5; k++) begin : g_take
     logic signed [20:0] a_multiple;
     logic signed [20:0] l_multiple;
-
     logic signed [20:0] projection;
 
     assign a_multiple = 21'(k) * decoded.a_step_y;
@@ -1740,10 +1741,18 @@ module ipred_angle
 
   // shape of the block in one copy for each corner, for the same reason
   (* keep *) logic [11:0] corner_shape_q;
+  (* keep *) logic [3:0]  corner_a_double_q;
+  (* keep *) logic [3:0]  corner_l_double_q;
+  (* keep *) logic [3:0]  corner_high_clamp_q;
+  (* keep *) logic [3:0]  corner_low_clamp_q;
 
   always_ff @(posedge clk) begin
     if (take) begin
-      corner_shape_q <= {4{decoded.shape}};
+      corner_shape_q      <= {4{decoded.shape}};
+      corner_a_double_q   <= {4{decoded.a_double}};
+      corner_l_double_q   <= {4{decoded.l_double}};
+      corner_high_clamp_q <= {4{decoded.high_clamp}};
+      corner_low_clamp_q  <= {4{decoded.low_clamp}};
     end
   end
 
@@ -1751,10 +1760,10 @@ module ipred_angle
     place_t q;
 
     assign q = place(corner_shape_q[3*c +: 3], corner_a_q[c], corner_l_q[c], corner_b_q[c],
-                     params_q.a_invert, params_q.l_invert, params_q.a_double, params_q.l_double,
+                     params_q.a_invert, params_q.l_invert, corner_a_double_q[c], corner_l_double_q[c],
                      params_q.a_next, params_q.l_next, 1'b0, 11'sd0, 11'sd0,
-                     params_q.high_clamp, 11'(params_q.high_limit), 11'(params_q.high_value),
-                     params_q.low_clamp, 11'(params_q.low_limit), 11'(params_q.low_value));
+                     corner_high_clamp_q[c], 11'(params_q.high_limit), 11'(params_q.high_value),
+                     corner_low_clamp_q[c], 11'(params_q.low_limit), 11'(params_q.low_value));
 
     always_ff @(posedge clk) begin
       if (step) begin
@@ -1765,44 +1774,58 @@ module ipred_angle
     end
   end
 
-  // span of the beat from its corner lanes, as a two-level tree
-  logic signed [10:0] corner_low  [4];
-  logic signed [10:0] corner_high [4];
-  logic signed [10:0] pair_low    [2];
-  logic signed [10:0] pair_high   [2];
+  // Span of the beat from its corner lanes. Every pair of taps is compared
+  // at once and the extremes are picked one-hot, ties to the lower index.
+  logic signed [10:0] span_tap  [8];
+  logic [7:0]         span_min;
+  logic [7:0]         span_max;
   logic signed [10:0] span_low;
   logic signed [10:0] span_high;
 
   for (genvar c = 0; c < 4; c++) begin : g_corner_span
-    logic signed [10:0] second;
-
-    assign second         = corner_both_q[c] ? corner_second_q[c] : corner_first_q[c];
-    assign corner_low[c]  = (second < corner_first_q[c]) ? second : corner_first_q[c];
-    assign corner_high[c] = (second > corner_first_q[c]) ? second : corner_first_q[c];
+    assign span_tap[2*c]   = corner_first_q[c];
+    assign span_tap[2*c+1] = corner_both_q[c] ? corner_second_q[c] : corner_first_q[c];
   end
 
-  for (genvar h = 0; h < 2; h++) begin : g_pair_span
-    assign pair_low[h]  = (corner_low[2*h+1] < corner_low[2*h]) ? corner_low[2*h+1] : corner_low[2*h];
-    assign pair_high[h] = (corner_high[2*h+1] > corner_high[2*h]) ? corner_high[2*h+1] : corner_high[2*h];
+  always_comb begin
+    span_min = '1;
+    span_max = '1;
+    for (int i = 0; i < 8; i++) begin
+      for (int j = i + 1; j < 8; j++) begin
+        if (span_tap[j] < span_tap[i]) begin
+          span_min[i] = 1'b0;
+        end else begin
+          span_min[j] = 1'b0;
+        end
+        if (span_tap[j] > span_tap[i]) begin
+          span_max[i] = 1'b0;
+        end else begin
+          span_max[j] = 1'b0;
+        end
+      end
+    end
   end
 
-  assign span_low  = (pair_low[1] < pair_low[0]) ? pair_low[1] : pair_low[0];
-  assign span_high = (pair_high[1] > pair_high[0]) ? pair_high[1] : pair_high[0];
+  always_comb begin
+    span_low  = '0;
+    span_high = '0;
+    for (int i = 0; i < 8; i++) begin
+      span_low  = span_low | ({11{span_min[i]}} & span_tap[i]);
+      span_high = span_high | ({11{span_max[i]}} & span_tap[i]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (take) begin
-      base_q        <= base1;
-      base2_q       <= base2;
-      base3_q       <= base3;
       split_q       <= 1'b0;
     end else if (first_pass) begin
       base_q        <= second_base_q;
     end else if (step) begin
       if (beat_q == 8'd1) begin
-        base_q  <= base2_q;
+        base_q  <= base2;
         split_q <= 1'b0;
       end else if (beat_q == 8'd2) begin
-        base_q  <= base3_q;
+        base_q  <= base3;
         split_q <= 1'b0;
       end else begin
         base_q        <= 10'(span_low);
@@ -1841,7 +1864,6 @@ module ipred_angle
   logic               issue_main_v;
   logic signed [2:0]  crossed [4];
   logic signed [2:0]  s0_crossed [4];
-  logic signed [9:0]  s0_half_base;
 
   assign issue_a_value = take ? decoded.a_start : line3_q.a_value;
   assign issue_a_step  = take ? decoded.a_step_y : params_q.a_step_y;
@@ -1856,7 +1878,6 @@ module ipred_angle
 
   always_ff @(posedge clk) begin
     issue_base    <= issue_start;
-    s0_half_base  <= (issue_start + 10'sd1) >>> 1;
     s0_crossed    <= crossed;
     span_shift    <= issue_span;
     row_shift     <= 7'(7'd122 - 7'(issue_y0));
@@ -1896,11 +1917,33 @@ module ipred_angle
   // ----------------------------------------------------------------
   // params_q still holds the issued block here. A take in this cycle
   // reloads it only at the end of the cycle.
+  // Shape and half-sample flags of the row sums in registers of their own.
+  // side_from_l names the side whose absolute position decides the source
+  // and the clamp.
+  (* keep *) logic row_main_v_q;
+  (* keep *) logic row_split_q;
+  (* keep *) logic row_a_double_q;
+  (* keep *) logic row_l_double_q;
+  (* keep *) logic side_from_l;
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      row_main_v_q   <= (decoded.shape == SHAPE_MAIN_V);
+      row_split_q    <= decoded.split_floor;
+      row_a_double_q <= decoded.a_double;
+      row_l_double_q <= decoded.l_double;
+      side_from_l    <= (decoded.shape == SHAPE_TWO_SIDED) || (decoded.shape == SHAPE_L);
+    end
+  end
+
+  logic signed [9:0]  s0_half_base;
   logic signed [20:0] a_offset;
   logic signed [20:0] l_offset;
 
-  assign a_offset = params_q.a_double ? 21'(s0_half_base) <<< 8 : 21'(issue_base) <<< 8;
-  assign l_offset = params_q.l_double ? 21'(s0_half_base) <<< 8 : 21'(issue_base) <<< 8;
+  assign s0_half_base = (issue_base + 10'sd1) >>> 1;
+
+  assign a_offset = row_a_double_q ? 21'(s0_half_base) <<< 8 : 21'(issue_base) <<< 8;
+  assign l_offset = row_l_double_q ? 21'(s0_half_base) <<< 8 : 21'(issue_base) <<< 8;
 
   logic signed [20:0] relative_a [4];
   logic signed [20:0] relative_l [4];
@@ -1908,17 +1951,6 @@ module ipred_angle
 
   // Shape flags of the row sums in registers of their own. side_from_l
   // names the side whose absolute position decides the source and clamp.
-  (* keep *) logic row_main_v_q;
-  (* keep *) logic row_split_q;
-  (* keep *) logic side_from_l;
-
-  always_ff @(posedge clk) begin
-    if (take) begin
-      row_main_v_q <= (decoded.shape == SHAPE_MAIN_V);
-      row_split_q  <= decoded.split_floor;
-      side_from_l  <= (decoded.shape == SHAPE_TWO_SIDED) || (decoded.shape == SHAPE_L);
-    end
-  end
 
   for (genvar r = 0; r < 4; r++) begin : g_relative
     logic signed [20:0] lane_a;
@@ -2021,12 +2053,8 @@ module ipred_angle
     logic signed [20:0] b1_delta;
     logic               a_invert;
     logic               l_invert;
-    logic               a_double;
-    logic               l_double;
     logic signed [2:0]  a_next;
     logic signed [2:0]  l_next;
-    logic               high_clamp;
-    logic               low_clamp;
   } lane_params_t;
 
   lane_params_t       lane_q;
@@ -2052,13 +2080,15 @@ module ipred_angle
   logic [2:0]         s1_tile_w;
 
   // The row of every lane is registered one-hot (16, 8 and 4 wide tiles)
-  // in copies, one for each operand it selects, and so is the rule of its
-  // source side, so that no select net serves all sixteen lanes. Lanes 0
-  // to 3 always read row 0. Synthesis keeps the copies apart.
+  // in copies, one for each operand it selects, and so are the rule of its
+  // source side and the block flags it reads, so that no select net serves
+  // all sixteen lanes. Lanes 0 to 3 always read row 0. Synthesis keeps the
+  // copies apart.
   (* keep *) logic [3*LANES-13:0] row_a_select_q;
   (* keep *) logic [3*LANES-13:0] row_l_select_q;
   (* keep *) logic [3*LANES-13:0] row_x_select_q;
   (* keep *) logic [5*LANES-1:0]  side_rule_q;
+  (* keep *) logic [4*LANES-1:0]  lane_flags_q;
 
   logic [2:0] row_select;
   logic [4:0] side_rule;
@@ -2076,8 +2106,10 @@ module ipred_angle
                       params_q.shape == SHAPE_ZONE2 || params_q.shape == SHAPE_MAIN_V
                         || params_q.shape == SHAPE_TWO_SIDED};
 
+  // half-sample sides and clamps of the block
   always_ff @(posedge clk) begin
-    side_rule_q <= {LANES{side_rule}};
+    side_rule_q  <= {LANES{side_rule}};
+    lane_flags_q <= {LANES{params_q.a_double, params_q.l_double, params_q.high_clamp, params_q.low_clamp}};
   end
 
   for (genvar l = 4; l < LANES; l++) begin : g_row_select
@@ -2108,12 +2140,8 @@ module ipred_angle
     lane_q.b1_delta     <= params_q.b1_delta;
     lane_q.a_invert     <= params_q.a_invert;
     lane_q.l_invert     <= params_q.l_invert;
-    lane_q.a_double     <= params_q.a_double;
-    lane_q.l_double     <= params_q.l_double;
     lane_q.a_next       <= params_q.a_next;
     lane_q.l_next       <= params_q.l_next;
-    lane_q.high_clamp   <= params_q.high_clamp;
-    lane_q.low_clamp    <= params_q.low_clamp;
     clamp_limit_q       <= params_q.high_clamp ? params_q.high_limit : params_q.low_limit;
     clamp_first_q       <= 6'(clamp_first);
     clamp_second_q      <= 6'(clamp_second);
@@ -2154,6 +2182,10 @@ module ipred_angle
     localparam int NARROW = l >> 2;
 
     logic [4:0]         rule;
+    logic               a_double;
+    logic               l_double;
+    logic               high_clamp;
+    logic               low_clamp;
     logic signed [20:0] row_a;
     logic signed [20:0] row_l;
     logic signed [20:0] row_x;
@@ -2196,6 +2228,8 @@ module ipred_angle
 
     assign rule = side_rule_q[5*l +: 5];
 
+    assign {a_double, l_double, high_clamp, low_clamp} = lane_flags_q[4*l +: 4];
+
     if (l < 4) begin : g_near_rows
       assign row_a = rel_a_q[0];
       assign row_l = rel_l_q[0];
@@ -2233,8 +2267,8 @@ module ipred_angle
     assign whole_x    = px >>> 8;
     assign fraction_a = pa[7:3] ^ {5{lane_q.a_invert}};
     assign fraction_l = pl[7:3] ^ {5{lane_q.l_invert}};
-    assign tap_a      = lane_q.a_double ? {whole_a[9:0], parity_q} : 11'(whole_a);
-    assign tap_l      = lane_q.l_double ? {whole_l[9:0], parity_q} : 11'(whole_l);
+    assign tap_a      = a_double ? {whole_a[9:0], parity_q} : 11'(whole_a);
+    assign tap_l      = l_double ? {whole_l[9:0], parity_q} : 11'(whole_l);
     assign next_a     = tap_a + 11'(lane_q.a_next);
     assign next_l     = tap_l + 11'(lane_q.l_next);
 
@@ -2259,8 +2293,8 @@ module ipred_angle
 
     // Clamps come only with one-sided shapes on whole-sample positions, and
     // never both in one block, so the clamped tap is the deciding side's.
-    assign high    = lane_q.high_clamp && (whole_x >= 13'(clamp_limit_q));
-    assign low     = lane_q.low_clamp && (whole_x <= 13'(clamp_limit_q));
+    assign high    = high_clamp && (whole_x >= 13'(clamp_limit_q));
+    assign low     = low_clamp && (whole_x <= 13'(clamp_limit_q));
     assign clamped = high || low;
 
     assign fraction = clamped ? 5'd0 : (use_a || rule[3] || rule[4]) ? fraction_a : fraction_l;
