@@ -21,7 +21,10 @@ set core  [$block getCoreArea]
 # channel nearest the clock pin, outside the 2 um halo. Legalization
 # then takes it to the nearest row, since the channels hold none. The
 # gates of one channel share a leaf buffer after the tree is built.
-set gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
+# The line-buffer clock pins lie at the far end of their 42 um
+# channels, where ICGx4 gave 110 ps of slew at SS, so every gate is the
+# strongest ICG.
+set gate_master [$db findMaster ICGx8DC_ASAP7_75t_SL]
 set halo        [expr {2 * $dbu}]
 set channel     [expr {8 * $dbu}]
 set channels    [dict create]
@@ -66,14 +69,18 @@ puts "cts: $gate_count macro clock gates at [dict size $channels] pin channels"
 # ------------------------------------------------------------------
 
 # Trunk and H-tree buffers are placed here and legalized with the
-# leaf trees. The output net of each one is returned.
-set trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]
+# leaf trees. The output net of each one is returned. BUFx12f repeats
+# an M5 wire faster than BUFx16f, whose larger input loads the wire
+# before it.
+set trunk_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set tap_master   [$db findMaster BUFx16f_ASAP7_75t_SL]
 set trunk_nets   {}
 
-proc clock_buffer {name input x y} {
+proc clock_buffer {name input x y {master ""}} {
   global block trunk_master trunk_nets
-  set inst [odb::dbInst_create $block $trunk_master $name]
-  $inst setLocation [expr {round($x) - [$trunk_master getWidth] / 2}] [expr {round($y)}]
+  if {$master eq ""} { set master $trunk_master }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {round($x) - [$master getWidth] / 2}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
   set output [odb::dbNet_create $block ${name}_out]
@@ -88,13 +95,13 @@ set port_net   [$clock_port getNet]
 set sinks      [$port_net getITerms]
 
 # The trunk climbs from the clock pin to the middle row of the core
-# and runs east to its centre, with a repeater at most every 160 um.
+# and runs east to its centre, with a repeater at most every 120 um.
 set port_x   [expr {([[$clock_port getBBox] xMin] + [[$clock_port getBBox] xMax]) / 2}]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set rise     [expr {$centre_y - [$core yMin]}]
 set length   [expr {$rise + $centre_x - $port_x}]
-set segments [expr {int(ceil(double($length) / (160 * $dbu)))}]
+set segments [expr {int(ceil(double($length) / (120 * $dbu)))}]
 
 set net [clock_buffer clk_trunk_0 $port_net $port_x [$core yMin]]
 for {set step 1} {$step <= $segments} {incr step} {
@@ -114,7 +121,8 @@ for {set step 1} {$step <= $segments} {incr step} {
 # ------------------------------------------------------------------
 
 # Four levels from the centre: halves, quarters, eighths and the
-# sixteen taps. Each buffer drives the two of the next level.
+# sixteen taps. Each buffer drives the two of the next level, and the
+# tap buffers are larger because each drives its leaf tree.
 set core_width  [$core dx]
 set core_height [$core dy]
 set nodes [list [list $net $centre_x $centre_y]]
@@ -131,7 +139,8 @@ foreach {step_x step_y} [list \
     foreach side {-1 1} {
       set branch_x [expr {$x + $side * $step_x}]
       set branch_y [expr {$y + $side * $step_y}]
-      set output [clock_buffer clk_h${level}_[llength $next] $input $branch_x $branch_y]
+      set master [expr {$level == 4 ? $tap_master : $trunk_master}]
+      set output [clock_buffer clk_h${level}_[llength $next] $input $branch_x $branch_y $master]
       lappend next [list $output $branch_x $branch_y]
     }
   }
@@ -187,15 +196,79 @@ foreach net $trunk_nets {
 # Leaf trees
 # ------------------------------------------------------------------
 
-# One balanced tree for each tap net and one for pclk
-set leaf_nets {}
-foreach key [lsort [array names tap]] {
-  lappend leaf_nets [$tap($key) getName]
+# The leaf trees are built here, because the tree builder puts a root
+# buffer and two levels above its leaf buffers, which took about 125 ps
+# below a tap. The flip-flops of each tap are halved across their longer
+# side until a group holds at most 32, and a leaf buffer at the group's
+# centre drives it. The leaf buffers are grouped the same way, at most
+# 16 under a mid buffer, and the tap drives the mid buffers.
+proc bisect {items limit} {
+  if {[llength $items] <= $limit} { return [list $items] }
+  set xs     [lmap item $items {lindex $item 1}]
+  set ys     [lmap item $items {lindex $item 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set half   [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 $half-1] $limit] [bisect [lrange $sorted $half end] $limit]]
 }
-lappend leaf_nets [[[$block findBTerm pclk] getNet] getName]
 
+# Each item is an input pin with its place. One buffer of the given
+# master drives each group, and its input pin is returned with its place.
+proc drive_groups {groups master prefix} {
+  global block
+  set drivers {}
+  foreach group $groups {
+    set x 0
+    set y 0
+    foreach item $group {
+      incr x [lindex $item 1]
+      incr y [lindex $item 2]
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+
+    set name   ${prefix}_[llength $drivers]
+    set inst   [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm Y] connect $output
+    foreach item $group {
+      [lindex $item 0] disconnect
+      [lindex $item 0] connect $output
+    }
+    lappend drivers [list [$inst findITerm A] $x $y]
+  }
+  return $drivers
+}
+
+set leaf_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set mid_master  [$db findMaster BUFx16f_ASAP7_75t_SL]
+set leaf_count  0
+set mid_count   0
+foreach key [lsort [array names tap]] {
+  set sinks {}
+  foreach iterm [$tap($key) getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set name   [string map {, _} $key]
+  set leaves [drive_groups [bisect $sinks 32] $leaf_master clk_leaf_$name]
+  set mids   [drive_groups [bisect $leaves 16] $mid_master clk_mid_$name]
+  foreach mid $mids {
+    [lindex $mid 0] connect $tap($key)
+  }
+  incr leaf_count [llength $leaves]
+  incr mid_count  [llength $mids]
+}
+puts "cts: $leaf_count leaf buffers under $mid_count mid buffers"
+
+# The pclk domain is small and gets a tree from the tree builder
 clock_tree_synthesis \
-  -clk_nets $leaf_nets \
+  -clk_nets [[[$block findBTerm pclk] getNet] getName] \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -root_buf BUFx12f_ASAP7_75t_SL \
   -sink_clustering_enable \
@@ -209,8 +282,7 @@ estimate_parasitics -placement
 # Tap balance
 # ------------------------------------------------------------------
 
-# A tap with few flip-flops gets a shallow leaf tree. Dummy loads of
-# the tree builder drive nothing and are no sinks. Each tap whose
+# A tap with few flip-flops gets a shallow leaf tree. Each tap whose
 # flip-flops arrive early on average gets buffers at its root until it
 # lies within one buffer of the latest tap.
 proc tap_flops {net} {
@@ -247,7 +319,7 @@ foreach key [array names tap] {
 }
 
 # The buffer goes beside the tap buffer and takes over all its loads
-set delay_master [$db findMaster BUFx6f_ASAP7_75t_SL]
+set delay_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 set delays 0
 proc delay_tap {net} {
   global block delay_master delays
@@ -297,7 +369,7 @@ for {set round 0} {$round < 8} {incr round} {
 # through buffer, gate and channel wire is then about as long as a leaf
 # tree, and the macro clock pins arrive with the flip-flops or early,
 # which the macro inputs' hold needs.
-set leaf_master [$db findMaster BUFx8_ASAP7_75t_SL]
+set macro_master [$db findMaster BUFx8_ASAP7_75t_SL]
 set index 0
 dict for {key gates} $channels {
   set x 0
@@ -310,7 +382,7 @@ dict for {key gates} $channels {
   set x [expr {$x / [llength $gates]}]
   set y [expr {$y / [llength $gates]}]
 
-  set buffer [odb::dbInst_create $block $leaf_master clk_macro_$index]
+  set buffer [odb::dbInst_create $block $macro_master clk_macro_$index]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect [tap_at $x $y]
