@@ -341,10 +341,10 @@ module ipred_dcsum
   logic [15:0]        half_left_select_q;
   logic [2:0]         log2_w_a_q;
   logic [2:0]         log2_h_a_q;
-  logic [9:0]         end_top_q     [5];
-  logic [9:0]         end_left_q    [5];
-  logic [9:0]         beyond_top_q  [4];
-  logic [9:0]         beyond_left_q [4];
+  logic [9:0]         end_top_q      [5];
+  logic [9:0]         end_left_q     [5];
+  logic [9:0]         beyond_top_q   [4];
+  logic [9:0]         beyond_left_q  [4];
   logic [9:0]         further_top_q  [4];
   logic [9:0]         further_left_q [4];
   logic [4:0]         end_top_select_q;
@@ -627,7 +627,7 @@ module ipred_dcsum
   // ----------------------------------------------------------------
   logic [9:0]  end_top_value;
   logic [9:0]  end_left_value;
-  logic [9:0]  smooth_top [4];
+  logic [9:0]  smooth_top  [4];
   logic [9:0]  smooth_left [4];
   logic [9:0]  beyond_top_value;
   logic [9:0]  beyond_left_value;
