@@ -426,13 +426,16 @@ of 12-bit entries at four times the sample scale, and the beat's four left
 column samples into its row samples. It takes the block controls and the
 base with the array in the shift stage, one cycle before the raw span. In
 that cycle it compares every raw position with the corner, the last sample
-of each side and the HEVC filtering range, and reads the few array samples
-it needs: the corner, the end sample of each side, the corner sums of the
-AV1 edge filter and the filtered end samples of H.264 Intra 8x8. All of
-these are registered, so the filter stage holds only the sample selects,
-the adders and the output selects. The strong smoothing terms (flatness,
-the base times each slope and the odd multiples of each slope) are also
-prepared in the shift stage.
+of each side and the HEVC filtering range, and registers for each position
+the source of its sample, its kernel and the source of its span entry. It
+also registers the few array samples it needs, the corner and the end
+sample of each side, in copies for groups of positions. The filtered edge
+of an H.264 Intra 8x8 directional block lies at fixed array places (left 8,
+corner, above 16), so it is filtered from the array in the shift stage and
+shifted into the raw positions of the beat. The filter stage thus holds
+only the sample selects, the adders and the output selects. The strong
+smoothing terms (flatness, the base times each slope and the odd multiples
+of each slope) are also prepared in the shift stage.
 
 The filter kinds are set by the angle generator for each block and are
 given in the table below.
@@ -459,16 +462,29 @@ given in the table below.
                                                     them, clipped
    ============  =================================  ==========================================
 
-Each whole position has one three-operand adder for every rounded kernel.
-With S the [1 2 1] sum at a position and x its sample, the adder forms 4 S
-for [1 2 1], 5 S - 4 x for the AV1 kernel [5 6 5], and the sum of the two
-neighbouring [1 2 1] sums, doubled, for [2 4 4 4 2], all in sixteenths with
-the rounding constant added in. For H.264 each pair sum carries one more,
-so the [1 2 1] sums arrive with their rounding included and the Intra 8x8
-filtered samples take no adder of their own. The AV1 edge filter repeats
-the corner at the first sample of each side, so strength 3 next to the
-corner reads a corner sum of three corners and that side's first sample
-instead of the neighbouring [1 2 1] sum. The angle generator sets the
+Each whole position forms every rounded kernel as one carry-save sum of
+six terms and the rounding constant 8, in sixteenths, over the samples a2,
+a, x, c and c2 from two below to two above the position. The terms are
+given in the table below.
+
+.. table:: Rounded kernels
+
+   ===============  ==================================
+   Kernel           Terms
+   ===============  ==================================
+   [1 2 1]          4 a + 4 x + 4 c + 4 x
+   [5 6 5]          4 a + 4 x + 4 c + 2 x + a + c
+   [2 4 4 4 2]      4 a + 4 x + 4 c + 2 a2 + 2 c2
+   ===============  ==================================
+
+In H.264 Intra 8x8 blocks of modes 0 to 2 a neighbour across an
+unavailable edge is replaced by the middle sample, so its term 4 a or 4 c
+moves into the last two terms as 4 x. The AV1 edge filter repeats the
+corner at the first sample of each side, so strength 3 next to the corner
+reads the corner in place of the far tap. Every carry-propagate adder of
+the filter is a Sklansky prefix adder whose carry levels are kept as nets
+through synthesis, because the mapping otherwise builds ripple chains that
+the filter stage cannot afford. The angle generator sets the
 corner filter only for AV1 blocks of 24 or more samples in width plus
 height, and upsampling only for blocks of 16 or fewer, so an upsampled span
 never holds a filtered corner and its pair sums are the kernels' own.

@@ -62,59 +62,168 @@ module ipred_reffilt
   // is carried modulo 2^16.
   localparam int RAMP_BITS = 16;
 
+  // Sum and carry of three operands
+  function automatic logic [31:0] carry_save_sum(logic [31:0] a, logic [31:0] b, logic [31:0] c);
+    return a ^ b ^ c;
+  endfunction
+
+  function automatic logic [31:0] carry_save_carry(logic [31:0] a, logic [31:0] b, logic [31:0] c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  // Carry-propagate adders, built in one bank at the end of the module
+  localparam int ADD_KERNEL   = 0;
+  localparam int ADD_TOTAL    = 40;
+  localparam int ADD_PAIR     = 80;
+  localparam int ADD_UPSAMPLE = 101;
+  localparam int ADD_RAMP     = 122;
+  localparam int ADD_H264     = 162;
+  localparam int ADD_MASK     = 187;
+  localparam int ADD_BEND     = 191;
+  localparam int ADD_SLOPE    = 193;
+  localparam int ADDERS       = 201;
+
+  // width of each adder
+  function automatic int adder_width(int n);
+    if (n < ADD_TOTAL) begin
+      return 14;
+    end else if (n < ADD_PAIR) begin
+      return 12;
+    end else if (n < ADD_UPSAMPLE) begin
+      return 11;
+    end else if (n < ADD_H264) begin
+      return 16;
+    end else if (n < ADD_SLOPE) begin
+      return 12;
+    end else begin
+      return 16;
+    end
+  endfunction
+
+  logic [15:0] addend_a     [ADDERS];
+  logic [15:0] addend_b     [ADDERS];
+  logic        addend_carry [ADDERS];
+  logic [15:0] add_result   [ADDERS];
+
   // ----------------------------------------------------------------
   // Strong smoothing terms
   // ----------------------------------------------------------------
-  logic [9:0]         issue_corner;
-  logic [9:0]         issue_top_far;
-  logic [9:0]         issue_left_far;
-  logic [9:0]         issue_top_mid;
-  logic [9:0]         issue_left_mid;
-  logic signed [10:0] issue_top_delta;
-  logic signed [11:0] issue_top_bend;
-  logic signed [11:0] issue_left_bend;
-  logic [9:0]         issue_threshold;
-  logic               issue_flat;
+  logic [9:0] issue_corner;
+  logic [9:0] issue_top_far;
+  logic [9:0] issue_left_far;
+  logic [9:0] issue_top_mid;
+  logic [9:0] issue_left_mid;
 
-  assign issue_corner     = array[128*10 +: 10];
-  assign issue_top_far    = array[192*10 +: 10];
-  assign issue_left_far   = array[64*10 +: 10];
-  assign issue_top_mid    = array[160*10 +: 10];
-  assign issue_left_mid   = array[96*10 +: 10];
-  assign issue_top_delta  = $signed({1'b0, issue_top_far}) - $signed({1'b0, issue_corner});
-  assign issue_top_bend   = $signed({2'b00, issue_corner}) + $signed({2'b00, issue_top_far})
-                          - $signed({1'b0, issue_top_mid, 1'b0});
-  assign issue_left_bend  = $signed({2'b00, issue_corner}) + $signed({2'b00, issue_left_far})
-                          - $signed({1'b0, issue_left_mid, 1'b0});
-  assign issue_threshold  = issue_depth10 ? 10'd32 : 10'd8;
+  assign issue_corner   = array[128*10 +: 10];
+  assign issue_top_far  = array[192*10 +: 10];
+  assign issue_left_far = array[64*10 +: 10];
+  assign issue_top_mid  = array[160*10 +: 10];
+  assign issue_left_mid = array[96*10 +: 10];
 
-  // flat when both bends lie strictly inside the threshold
-  logic signed [11:0] threshold_wide;
+  // Each bend is corner + far - 2 mid. A side is flat when its bend lies
+  // strictly inside the threshold, 32 at 10 bits and 8 at 8 bits.
+  logic       issue_flat;
+  logic [1:0] side_flat;
 
-  assign threshold_wide = $signed({2'b00, issue_threshold});
+  for (genvar side = 0; side < 2; side++) begin : g_bend
+    logic [9:0]             far;
+    logic [9:0]             mid;
+    logic [15:0] bend_sum;
+    logic [15:0] bend_carry;
+    logic signed [11:0]     bend;
+    logic                   inside_32;
+    logic                   inside_8;
 
-  always_comb begin
-    issue_flat = 1'b1;
-    if (issue_top_bend >= threshold_wide || -issue_top_bend >= threshold_wide) begin
-      issue_flat = 1'b0;
-    end
-    if (issue_left_bend >= threshold_wide || -issue_left_bend >= threshold_wide) begin
-      issue_flat = 1'b0;
-    end
+    assign far        = (side == 0) ? issue_top_far : issue_left_far;
+    assign mid        = (side == 0) ? issue_top_mid : issue_left_mid;
+    assign bend_sum   = 16'(carry_save_sum(32'(issue_corner), 32'(far), 32'(~16'({mid, 1'b0}))));
+    assign bend_carry = 16'(carry_save_carry(32'(issue_corner), 32'(far), 32'(~16'({mid, 1'b0}))));
+
+    assign addend_a[ADD_BEND + side]     = bend_sum;
+    assign addend_b[ADD_BEND + side]     = bend_carry;
+    assign addend_carry[ADD_BEND + side] = 1'b1;
+    assign bend                          = 12'(add_result[ADD_BEND + side]);
+
+    assign inside_32       = bend[11:5] == 7'h00 || (bend[11:5] == 7'h7f && bend[4:0] != 5'd0);
+    assign inside_8        = bend[11:3] == 9'h000 || (bend[11:3] == 9'h1ff && bend[2:0] != 3'd0);
+    assign side_flat[side] = issue_depth10 ? inside_32 : inside_8;
   end
 
+  assign issue_flat = &side_flat;
+
   // Each side's ramp starts from 64 * corner + 32 + base * slope. The
-  // left slope is negated here, because the left positions count down.
+  // left slope is corner - far, because the left positions count down.
+  // The slope and its odd multiples are each one carry-save sum of the
+  // two samples, with the two's complement ones folded into a low bit
+  // and the carry input.
+  logic signed [10:0]   issue_top_delta;
   logic signed [10:0]   issue_left_slope;
   logic [RAMP_BITS-1:0] issue_top_offset;
   logic [RAMP_BITS-1:0] issue_left_offset;
+  logic [RAMP_BITS-1:0] issue_top_odd  [4];
+  logic [RAMP_BITS-1:0] issue_left_odd [4];
 
-  assign issue_left_slope  = $signed({1'b0, issue_corner}) - $signed({1'b0, issue_left_far});
+  for (genvar side = 0; side < 2; side++) begin : g_multiple
+    logic [15:0] plus;
+    logic [15:0] minus;
+
+    assign plus  = (side == 0) ? 16'(issue_top_far) : 16'(issue_corner);
+    assign minus = (side == 0) ? 16'(issue_corner) : 16'(issue_left_far);
+
+    // plus - minus
+    assign addend_a[ADD_SLOPE + 4*side]     = plus;
+    assign addend_b[ADD_SLOPE + 4*side]     = ~minus;
+    assign addend_carry[ADD_SLOPE + 4*side] = 1'b1;
+
+    // 3, 5 and 7 times plus - minus, four terms each
+    for (genvar m = 1; m < 4; m++) begin : g_odd
+      logic [15:0]            term [4];
+      logic [15:0] first_sum;
+      logic [15:0] first_carry;
+      logic [15:0] second_sum;
+      logic [15:0] second_carry;
+
+      if (m == 1) begin : g_three
+        assign term[0] = plus;
+        assign term[1] = (plus << 1) | 16'd1;
+        assign term[2] = ~minus;
+        assign term[3] = ~(minus << 1);
+      end else if (m == 2) begin : g_five
+        assign term[0] = (plus << 2) | 16'd1;
+        assign term[1] = plus;
+        assign term[2] = ~(minus << 2);
+        assign term[3] = ~minus;
+      end else begin : g_seven
+        assign term[0] = (plus << 3) | 16'd1;
+        assign term[1] = ~plus;
+        assign term[2] = ~(minus << 3);
+        assign term[3] = minus;
+      end
+
+      assign first_sum    = 16'(carry_save_sum(32'(term[0]), 32'(term[1]), 32'(term[2])));
+      assign first_carry  = 16'(carry_save_carry(32'(term[0]), 32'(term[1]), 32'(term[2])));
+      assign second_sum   = 16'(carry_save_sum(32'(first_sum), 32'(first_carry), 32'(term[3])));
+      assign second_carry = 16'(carry_save_carry(32'(first_sum), 32'(first_carry), 32'(term[3])));
+
+      assign addend_a[ADD_SLOPE + 4*side + m]     = second_sum;
+      assign addend_b[ADD_SLOPE + 4*side + m]     = second_carry;
+      assign addend_carry[ADD_SLOPE + 4*side + m] = 1'b1;
+    end
+  end
+
+  assign issue_top_delta  = 11'(add_result[ADD_SLOPE]);
+  assign issue_left_slope = 11'(add_result[ADD_SLOPE + 4]);
+
+  for (genvar k = 0; k < 4; k++) begin : g_odd_result
+    assign issue_top_odd[k]  = add_result[ADD_SLOPE + k];
+    assign issue_left_odd[k] = add_result[ADD_SLOPE + 4 + k];
+  end
+
   assign issue_top_offset  = RAMP_BITS'(issue_base * issue_top_delta);
   assign issue_left_offset = RAMP_BITS'(issue_base * issue_left_slope);
 
   logic                 flat_q;
-  logic [9:0]           strong_corner_q;
+  logic [9:0]           corner;
   logic [RAMP_BITS-1:0] top_offset;
   logic [RAMP_BITS-1:0] left_offset;
   logic [RAMP_BITS-1:0] top_odd    [4];
@@ -123,13 +232,13 @@ module ipred_reffilt
   // odd multiples of each slope, the even ones are shifts of them
   always_ff @(posedge clk) begin
     if (advance) begin
-      flat_q          <= issue_flat;
-      strong_corner_q <= issue_corner;
-      top_offset      <= issue_top_offset;
-      left_offset     <= issue_left_offset;
+      flat_q      <= issue_flat;
+      corner      <= issue_corner;
+      top_offset  <= issue_top_offset;
+      left_offset <= issue_left_offset;
       for (int k = 0; k < 4; k++) begin
-        top_odd[k]  <= RAMP_BITS'(issue_top_delta * (2 * k + 1));
-        left_odd[k] <= RAMP_BITS'(issue_left_slope * (2 * k + 1));
+        top_odd[k]  <= issue_top_odd[k];
+        left_odd[k] <= issue_left_odd[k];
       end
     end
   end
@@ -156,66 +265,55 @@ module ipred_reffilt
   assign strong_q = flat_q;
 
   // ----------------------------------------------------------------
-  // Block controls of the filter stage
+  // Block controls
   // ----------------------------------------------------------------
-  logic       kind_smooth;
-  logic       kind_sum;
-  logic       kind_h264;
-  logic       kind_upsample;
-  logic       kind_double_h264;
-  logic       kind_edge;
-  logic       kind_h264_both;
-  logic       kind_halves;
-  logic       kind_strong;
-  logic       kind_ramp;
-  logic [1:0] strength_top_q;
-  logic [1:0] strength_left_q;
-  logic       upsample_top_q;
-  logic       upsample_left_q;
+  logic issue_smooth;
+  logic issue_sum;
+  logic issue_h264;
+  logic issue_av1;
+  logic issue_edge;
+  logic issue_halves;
+  logic issue_upsample;
+  logic issue_strong;
+
+  assign issue_smooth   = filter_kind == FILTER_SMOOTH || filter_kind == FILTER_STRONG;
+  assign issue_sum      = filter_kind == FILTER_SUM || filter_kind == FILTER_DOUBLE
+                       || filter_kind == FILTER_DOUBLE_H264;
+  assign issue_h264     = filter_kind == FILTER_H264;
+  assign issue_av1      = filter_kind == FILTER_AV1;
+  assign issue_edge     = filter_kind == FILTER_AV1 || filter_kind == FILTER_UPSAMPLE;
+  assign issue_halves   = filter_kind == FILTER_DOUBLE || filter_kind == FILTER_DOUBLE_H264
+                       || filter_kind == FILTER_UPSAMPLE;
+  assign issue_upsample = filter_kind == FILTER_UPSAMPLE;
+  assign issue_strong   = filter_kind == FILTER_STRONG;
+
   logic       left_avail_q;
-  logic       above_avail_q;
   logic       corner_avail_q;
-  logic       odd_base_q;
   logic       depth10_q;
   logic [1:0] row_kind_q;
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      kind_smooth      <= filter_kind == FILTER_SMOOTH || filter_kind == FILTER_STRONG;
-      kind_sum         <= filter_kind == FILTER_SUM || filter_kind == FILTER_DOUBLE;
-      kind_h264        <= filter_kind == FILTER_H264;
-      kind_upsample    <= filter_kind == FILTER_UPSAMPLE;
-      kind_double_h264 <= filter_kind == FILTER_DOUBLE_H264;
-      kind_edge        <= filter_kind == FILTER_AV1 || filter_kind == FILTER_UPSAMPLE;
-      kind_h264_both   <= filter_kind == FILTER_H264 || filter_kind == FILTER_DOUBLE_H264;
-      kind_halves      <= filter_kind == FILTER_DOUBLE || filter_kind == FILTER_DOUBLE_H264
-                       || filter_kind == FILTER_UPSAMPLE;
-      kind_strong      <= filter_kind == FILTER_STRONG;
-      strength_top_q   <= strength_top;
-      strength_left_q  <= strength_left;
-      upsample_top_q   <= upsample_top;
-      upsample_left_q  <= upsample_left;
-      left_avail_q     <= left_avail;
-      above_avail_q    <= above_avail;
-      corner_avail_q   <= corner_avail;
-      odd_base_q       <= issue_base[0];
-      depth10_q        <= issue_depth10;
-      row_kind_q       <= row_kind;
+      left_avail_q   <= left_avail;
+      corner_avail_q <= corner_avail;
+      depth10_q      <= issue_depth10;
+      row_kind_q     <= row_kind;
     end
   end
 
-  assign kind_ramp = kind_strong && flat_q;
+  logic [9:0] maximum;
+
+  assign maximum = depth10_q ? 10'd1023 : 10'd255;
 
   // ----------------------------------------------------------------
   // Values of the block taken from its array
   // ----------------------------------------------------------------
-  logic [9:0]  issue_corner_value;
-  logic [9:0]  issue_top_first;
-  logic [9:0]  issue_left_first;
-  logic [9:0]  issue_corner_smoothed;
-  logic [9:0]  top_candidate  [33];
-  logic [9:0]  left_candidate [33];
-  logic [6:0]  left_step;
+  logic [9:0] issue_top_first;
+  logic [9:0] issue_left_first;
+  logic [9:0] issue_corner_smoothed;
+  logic [9:0] issue_corner_value;
+  logic [9:0] top_candidate  [33];
+  logic [9:0] left_candidate [33];
 
   assign issue_top_first  = array[129*10 +: 10];
   assign issue_left_first = array[127*10 +: 10];
@@ -225,343 +323,588 @@ module ipred_reffilt
     assign left_candidate[e] = array[(128 - 4 * e)*10 +: 10];
   end
 
-  assign left_step             = 7'(-left_end >>> 2);
+  // Left ends are multiples of 4, so each candidate is chosen by its own
+  // code of left_end, with no negation in front of the select.
+  logic [9:0] issue_left_end_sample;
+
+  always_comb begin
+    issue_left_end_sample = '0;
+    for (int e = 0; e < 33; e++) begin
+      issue_left_end_sample = issue_left_end_sample | ({10{left_end[8:2] == 7'(-e)}} & left_candidate[e]);
+    end
+  end
+
   assign issue_corner_smoothed = 10'((5 * {3'd0, issue_left_first} + 6 * {3'd0, issue_corner}
                                      + 5 * {3'd0, issue_top_first} + 13'd8) >> 4);
   assign issue_corner_value    = corner_filter ? issue_corner_smoothed : issue_corner;
 
-  logic [9:0]  corner;
-  logic [9:0]  corner_value;
-  logic [11:0] corner_top_sum;
-  logic [11:0] corner_left_sum;
-  logic [9:0]  top_end_sample;
-  logic [9:0]  left_end_sample;
-  logic [9:0]  h264_top_end;
-  logic [9:0]  h264_left_end;
-  logic [9:0]  maximum;
+  // ----------------------------------------------------------------
+  // H.264 Intra 8x8 filtered edge of the doubled kind
+  // ----------------------------------------------------------------
+  // Intra 8x8 blocks always have their ends at left 8 and above 16, so
+  // their filtered samples are made from fixed array places in the shift
+  // stage and only shifted into the span, where they are summed as the
+  // raw samples of the other doubled kind. Beyond the ends the table
+  // repeats the standard's end values.
+  localparam int H264_FIRST = -9;
+  localparam int H264_LAST  = 17;
+  localparam int H264_SPAN  = 23;
 
-  // The AV1 edge filter sees the corner twice at the first sample of
-  // each side, so the [1 2 1] sum at the corner reads 3 corners plus
-  // that side's first sample for the kernel of strength 3.
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      corner          <= issue_corner;
-      corner_value    <= issue_corner_value;
-      corner_top_sum  <= 12'(3 * {2'b00, issue_corner_value}) + {2'b00, issue_top_first};
-      corner_left_sum <= 12'(3 * {2'b00, issue_corner_value}) + {2'b00, issue_left_first};
-      top_end_sample  <= top_candidate[top_end[8:2]];
-      left_end_sample <= left_candidate[left_step];
-      h264_top_end    <= 10'(({2'b00, array[143*10 +: 10]} + 3 * {2'b00, array[144*10 +: 10]} + 12'd2) >> 2);
-      h264_left_end   <= 10'(({2'b00, array[121*10 +: 10]} + 3 * {2'b00, array[120*10 +: 10]} + 12'd2) >> 2);
+  logic [9:0] h264_value [H264_FIRST:H264_LAST];
+  logic       issue_double_h264;
+
+  assign issue_double_h264 = filter_kind == FILTER_DOUBLE_H264;
+
+  for (genvar p = H264_FIRST + 1; p <= H264_LAST - 1; p++) begin : g_h264_value
+    logic [9:0]  middle;
+    logic [9:0]  lower;
+    logic [9:0]  upper;
+    logic        keep;
+    logic [11:0] total_sum;
+    logic [11:0] total_carry;
+
+    assign middle = array[(128 + p)*10 +: 10];
+
+    // Neighbours across an unavailable edge take the middle sample, and an
+    // unavailable side keeps its samples, which the sum then returns as
+    // (4 x + 2) / 4.
+    if (p > 0) begin : g_top
+      assign keep  = !above_avail;
+      assign lower = (keep || (p == 1 && !corner_avail)) ? middle : array[(127 + p)*10 +: 10];
+      assign upper = (keep || p == H264_LAST - 1) ? middle : array[(129 + p)*10 +: 10];
+    end else if (p == 0) begin : g_corner
+      assign keep  = !corner_avail;
+      assign lower = (keep || !left_avail) ? middle : array[127*10 +: 10];
+      assign upper = (keep || !above_avail) ? middle : array[129*10 +: 10];
+    end else begin : g_left
+      assign keep  = !left_avail;
+      assign lower = (keep || p == H264_FIRST + 1) ? middle : array[(127 + p)*10 +: 10];
+      assign upper = (keep || (p == -1 && !corner_avail)) ? middle : array[(129 + p)*10 +: 10];
+    end
+
+    logic [11:0] rounded_sum;
+    logic [11:0] rounded_carry;
+
+    assign total_sum     = 12'(carry_save_sum(32'(lower), 32'({middle, 1'b0}), 32'(upper)));
+    assign total_carry   = 12'(carry_save_carry(32'(lower), 32'({middle, 1'b0}), 32'(upper)));
+    assign rounded_sum   = 12'(carry_save_sum(32'(total_sum), 32'(total_carry), 32'd2));
+    assign rounded_carry = 12'(carry_save_carry(32'(total_sum), 32'(total_carry), 32'd2));
+
+    assign addend_a[ADD_H264 + p + 8]     = 16'(rounded_sum);
+    assign addend_b[ADD_H264 + p + 8]     = 16'(rounded_carry);
+    assign addend_carry[ADD_H264 + p + 8] = 1'b0;
+    assign h264_value[p]                  = add_result[ADD_H264 + p + 8][11:2];
+  end
+
+  assign h264_value[H264_LAST]  = 10'(({2'b00, array[143*10 +: 10]} + 3 * {2'b00, array[144*10 +: 10]}
+                                       + 12'd2) >> 2);
+  assign h264_value[H264_FIRST] = 10'(({2'b00, array[121*10 +: 10]} + 3 * {2'b00, array[120*10 +: 10]}
+                                       + 12'd2) >> 2);
+
+  // Raw index i sits at position base / 2 - 2 + i. A doubled Intra 8x8
+  // span starts between -9 and 12, inside the -16 to 15 that the shift
+  // base / 2 + 16 covers in five bits with no adder. Each level keeps only
+  // the entries that the remaining steps can still bring into the span.
+  localparam int H264_SHIFT = 16;
+  localparam int H264_WIDE  = 32 + H264_SPAN;
+
+  logic [4:0] h264_shift;
+
+  assign h264_shift = {!issue_base[5], issue_base[4:1]};
+
+  function automatic int h264_place(int k);
+    int position;
+    position = k - H264_SHIFT - 2;
+    if (position < H264_FIRST) begin
+      position = H264_FIRST;
+    end
+    if (position > H264_LAST) begin
+      position = H264_LAST;
+    end
+    return position;
+  endfunction
+
+  function automatic int h264_reach(int level);
+    return H264_SPAN + (1 << level) - 1;
+  endfunction
+
+  for (genvar s = 5; s >= 1; s--) begin : g_h264_level
+    logic [9:0] node [H264_WIDE];
+
+    for (genvar k = 0; k < H264_WIDE; k++) begin : g_entry
+      if (s == 5) begin : g_first
+        assign node[k] = h264_value[h264_place(k)];
+      end else if (k > h264_reach(s)) begin : g_unused
+        assign node[k] = '0;
+      end else begin : g_mux
+        assign node[k] = h264_shift[s] ? g_h264_level[s+1].node[k + (1 << s)] : g_h264_level[s+1].node[k];
+      end
     end
   end
 
-  assign maximum = depth10_q ? 10'd1023 : 10'd255;
+  // the lowest shift bit is applied as the span registers
+  logic [9:0] h264_span [1:H264_SPAN];
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      for (int i = 1; i <= H264_SPAN; i++) begin
+        if (!issue_double_h264) begin
+          h264_span[i] <= '0;
+        end else if (h264_shift[0]) begin
+          h264_span[i] <= g_h264_level[1].node[i + 1];
+        end else begin
+          h264_span[i] <= g_h264_level[1].node[i];
+        end
+      end
+    end
+  end
+
+  logic signed [9:0] start;
+
+  assign start = doubled ? (issue_base >>> 1) : issue_base;
 
   // ----------------------------------------------------------------
   // Position masks
   // ----------------------------------------------------------------
-  // Raw sample i sits at position raw_start + i. Each mask bit compares
-  // i against one limit, so a limit is computed once and decoded into a
-  // thermometer code.
-  localparam int SIDE_FIRST = -16;
-  localparam int SIDE_LAST  = RAW_SPAN + 10;
-  localparam int CODE_BITS  = 128;
+  // Raw index m sits at position start - 2 + m, and a mask bit is set when
+  // that position lies at or above a limit L, so when start + j - L - 3 >= 0
+  // with j = m + 1. With start = 8 Q + R and L = 8 A + B this reads
+  // 8 (Q - A) + (R - B - 3) + j >= 0, which a few tests of the short
+  // difference Q - A decide, each bit choosing its test by the small
+  // R - B. No wide adder then lies between the base and the masks.
+  localparam int MASK_FIRST = -1;
+  localparam int MASK_LAST  = RAW_SPAN + 3;
+  localparam int MASK_BITS  = MASK_LAST - MASK_FIRST + 1;
 
-  // Bit k is set when k lies at or above the value.
-  function automatic logic [CODE_BITS-1:0] at_or_above(logic signed [11:0] value);
-    logic [15:0]          high_above;
-    logic [15:0]          high_equal;
-    logic [7:0]           low_above;
-    logic [CODE_BITS-1:0] code;
-    for (int p = 0; p < 16; p++) begin
-      high_above[p] = value[6:3] < 4'(p);
-      high_equal[p] = value[6:3] == 4'(p);
+  // Bit j is set when 8 coarse + fine + j >= 0, with fine in -11 to 10.
+  function automatic logic [MASK_BITS-1:0] mask_of(logic signed [11:0] coarse, logic signed [5:0] fine);
+    logic [9:0]           coarse_reach;
+    logic [MASK_BITS-1:0] mask;
+    for (int k = -2; k <= 7; k++) begin
+      coarse_reach[k+2] = coarse >= 12'(-k);
     end
-    for (int q = 0; q < 8; q++) begin
-      low_above[q] = value[2:0] <= 3'(q);
+    for (int j = 0; j < MASK_BITS; j++) begin
+      mask[j] = 1'b0;
+      for (int k = -2; k <= 7; k++) begin
+        if (8 * k - j <= 10 && 8 * k + 8 - j >= -10) begin
+          mask[j] = mask[j] || (coarse_reach[k+2] && fine >= 6'(8 * k - j) && fine < 6'(8 * k + 8 - j));
+        end
+      end
     end
-    for (int k = 0; k < CODE_BITS; k++) begin
-      code[k] = high_above[k/8] || (high_equal[k/8] && low_above[k%8]);
-    end
-    if (value < 0) begin
-      code = '1;
-    end else if (value > 12'sd127) begin
-      code = '0;
-    end
-    return code;
+    return mask;
   endfunction
 
-  logic signed [9:0]  start;
-  logic signed [11:0] first_top;
-  logic signed [11:0] first_past_top;
-  logic signed [11:0] first_in_left;
-  logic signed [11:0] first_far_high;
-  logic signed [11:0] first_in_low;
+  // The limits past the top (top_end + 1) and at the low end of the HEVC
+  // range (1 - double_width) fold their offset into the small part.
+  logic signed [11:0] limit_coarse [4];
+  logic signed [5:0]  limit_fine   [4];
+  logic signed [11:0] limit_high   [4];
+  logic [2:0]         limit_low    [4];
+  logic signed [11:0] side_coarse;
+  logic signed [5:0]  side_fine;
 
-  // raw_start + 2, the position of raw sample 2
-  assign start          = doubled ? (issue_base >>> 1) : issue_base;
-  assign first_top      = 12'sd3 - 12'(start) - 12'(SIDE_FIRST);
-  assign first_past_top = 12'(top_end) + 12'sd3 - 12'(start);
-  assign first_in_left  = 12'(left_end) + 12'sd2 - 12'(start);
-  assign first_far_high = $signed({5'd0, double_width}) + 12'sd2 - 12'(start);
-  assign first_in_low   = 12'sd3 - $signed({5'd0, double_width}) - 12'(start);
+  assign limit_high[0] = 12'(top_end >>> 3);
+  assign limit_low[0]  = top_end[2:0];
+  assign limit_high[1] = 12'(left_end >>> 3);
+  assign limit_low[1]  = left_end[2:0];
+  assign limit_high[2] = 12'(double_width >> 3);
+  assign limit_low[2]  = double_width[2:0];
+  assign limit_high[3] = 12'(double_width >> 3);
+  assign limit_low[3]  = double_width[2:0];
 
-  logic [CODE_BITS-1:0] side_code;
-  logic [CODE_BITS-1:0] past_top_code;
-  logic [CODE_BITS-1:0] in_left_code;
-  logic [CODE_BITS-1:0] far_high_code;
-  logic [CODE_BITS-1:0] in_low_code;
+  for (genvar n = 0; n < 4; n++) begin : g_limit_coarse
+    localparam logic signed [5:0] OFFSET = (n == 0 || n == 3) ? 6'sd4 : 6'sd3;
 
-  assign side_code     = at_or_above(first_top);
-  assign past_top_code = at_or_above(first_past_top);
-  assign in_left_code  = at_or_above(first_in_left);
-  assign far_high_code = at_or_above(first_far_high);
-  assign in_low_code   = at_or_above(first_in_low);
+    assign addend_a[ADD_MASK + n]     = 16'(start >>> 3);
+    assign addend_b[ADD_MASK + n]     = (n == 3) ? 16'(limit_high[n]) : ~16'(limit_high[n]);
+    assign addend_carry[ADD_MASK + n] = (n != 3);
+    assign limit_coarse[n]            = 12'(add_result[ADD_MASK + n]);
 
-  // after[m] is set when raw index m lies past the corner
-  logic after        [SIDE_FIRST:SIDE_LAST];
-  logic far_out      [RAW_SPAN];
-  logic raw_taken    [RAW_SPAN];
-  logic top_taken    [RAW_SPAN];
-  logic left_taken   [RAW_SPAN];
-
-  // AV1 kernels read the corner value in place of the corner sample
-  function automatic logic at_corner_code(int i);
-    return filter_kind == FILTER_AV1 && side_code[i - SIDE_FIRST + 1] && !side_code[i - SIDE_FIRST];
-  endfunction
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int m = SIDE_FIRST; m <= SIDE_LAST; m++) begin
-        after[m] <= side_code[m - SIDE_FIRST];
-      end
-      for (int i = 0; i < RAW_SPAN; i++) begin
-        top_taken[i]    <= past_top_code[i];
-        left_taken[i]   <= !in_left_code[i] && !past_top_code[i];
-        raw_taken[i]    <= in_left_code[i] && !past_top_code[i] && !at_corner_code(i);
-        far_out[i]      <= far_high_code[i] || !in_low_code[i];
-      end
+    if (n == 3) begin : g_plus
+      assign limit_fine[n] = $signed({3'b000, start[2:0]}) + $signed({3'b000, limit_low[n]}) - OFFSET;
+    end else begin : g_minus
+      assign limit_fine[n] = $signed({3'b000, start[2:0]}) - $signed({3'b000, limit_low[n]}) - OFFSET;
     end
   end
 
-  logic top_side  [RAW_SPAN];
-  logic left_side [RAW_SPAN];
-  logic at_corner [RAW_SPAN];
-  logic at_plus1  [RAW_SPAN];
-  logic at_minus1 [RAW_SPAN];
-  logic at_minus2 [RAW_SPAN];
-  logic h264_top  [RAW_SPAN];
-  logic h264_left [RAW_SPAN];
+  assign side_coarse = 12'(start >>> 3);
+  assign side_fine   = $signed({3'b000, start[2:0]}) - 6'sd4;
 
-  for (genvar i = 0; i < RAW_SPAN; i++) begin : g_mask
-    assign top_side[i]  = after[i];
-    assign left_side[i] = !after[i+1];
-    assign at_corner[i] = after[i+1] && !after[i];
-    assign at_plus1[i]  = after[i] && !after[i-1];
-    assign at_minus1[i] = after[i+2] && !after[i+1];
-    assign at_minus2[i] = after[i+3] && !after[i+2];
-    assign h264_top[i]  = after[i-16];
-    assign h264_left[i] = !after[i+9];
+  logic [MASK_BITS-1:0] side_mask;
+  logic [MASK_BITS-1:0] past_top_mask;
+  logic [MASK_BITS-1:0] in_left_mask;
+  logic [MASK_BITS-1:0] far_high_mask;
+  logic [MASK_BITS-1:0] in_low_mask;
+
+  assign side_mask     = mask_of(side_coarse, side_fine);
+  assign past_top_mask = mask_of(limit_coarse[0], limit_fine[0]);
+  assign in_left_mask  = mask_of(limit_coarse[1], limit_fine[1]);
+  assign far_high_mask = mask_of(limit_coarse[2], limit_fine[2]);
+  assign in_low_mask   = mask_of(limit_coarse[3], limit_fine[3]);
+
+  // after[m] is set when raw index m lies past the corner
+  logic after       [MASK_FIRST:MASK_LAST];
+  logic past_top    [RAW_SPAN];
+  logic in_left     [RAW_SPAN];
+  logic far_out     [RAW_SPAN];
+
+  for (genvar m = MASK_FIRST; m <= MASK_LAST; m++) begin : g_after
+    assign after[m] = side_mask[m - MASK_FIRST];
+  end
+
+  for (genvar i = 0; i < RAW_SPAN; i++) begin : g_limit
+    assign past_top[i] = past_top_mask[i - MASK_FIRST];
+    assign in_left[i]  = in_left_mask[i - MASK_FIRST];
+    assign far_out[i]  = far_high_mask[i - MASK_FIRST] || !in_low_mask[i - MASK_FIRST];
   end
 
   // ----------------------------------------------------------------
-  // Raw samples with the ends replicated
+  // Sample selects
   // ----------------------------------------------------------------
   // Exactly one source is taken at each raw position. Upsampling never
   // meets a filtered corner, so the halves read the same samples.
-  logic [9:0] kernel_input [RAW_SPAN];
+  logic take_raw    [RAW_SPAN];
+  logic take_top    [RAW_SPAN];
+  logic take_left   [RAW_SPAN];
+  logic take_corner [RAW_SPAN];
 
-  for (genvar i = 0; i < RAW_SPAN; i++) begin : g_raw
-    logic [9:0] substitute;
+  for (genvar i = 0; i < RAW_SPAN; i++) begin : g_take
+    logic in_range;
+    logic at_corner;
+    logic filtered;
 
-    always_comb begin
-      if (top_taken[i]) begin
-        substitute = top_end_sample;
-      end else if (left_taken[i]) begin
-        substitute = left_end_sample;
-      end else begin
-        substitute = corner_value;
+    assign in_range  = in_left[i] && !past_top[i];
+    assign at_corner = after[i+1] && !after[i];
+    assign filtered  = issue_double_h264 && i >= 1 && i <= H264_SPAN;
+
+    assign take_top[i]    = !filtered && past_top[i];
+    assign take_left[i]   = !filtered && !in_left[i] && !past_top[i];
+    assign take_raw[i]    = !filtered && in_range && !(issue_av1 && at_corner);
+    assign take_corner[i] = !filtered && in_range && issue_av1 && at_corner;
+  end
+
+  // Each sample is formed three times from its own registers, so that no
+  // select or sample drives the whole neighbourhood. The kernels see every
+  // source, the sums and pairs never the AV1 corner, and the upsampling
+  // taps neither the corner nor the H.264 samples. The end samples are
+  // registered once for each group of eleven positions.
+  localparam int COPIES = 3;
+  localparam int GROUP  = 11;
+
+  logic [9:0] sample_copy   [COPIES][RAW_SPAN];
+  logic [9:0] corner_sample [RAW_SPAN];
+
+  // the corner and the H.264 samples reach the kernels only
+  for (genvar g = 0; g < RAW_SPAN / GROUP; g++) begin : g_corner_group
+    (* keep *) logic [9:0] corner_copy;
+
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        corner_copy <= issue_corner_value;
       end
     end
 
-    assign kernel_input[i] = raw_taken[i] ? raw_span[i*10 +: 10] : substitute;
-  end
+    for (genvar i = g * GROUP; i < (g + 1) * GROUP; i++) begin : g_position
+      logic corner_taken;
 
-  // ----------------------------------------------------------------
-  // Pair and [1 2 1] sums
-  // ----------------------------------------------------------------
-  logic [10:0] pair [RAW_SPAN-1];
-  logic [11:0] sum  [1:RAW_SPAN-2];
+      always_ff @(posedge clk) begin
+        if (advance) begin
+          corner_taken <= take_corner[i];
+        end
+      end
 
-  // For H.264 each pair carries one more, so that a [1 2 1] sum arrives
-  // with its rounding 2 already added.
-  for (genvar i = 0; i < RAW_SPAN - 1; i++) begin : g_pair
-    assign pair[i] = {1'b0, kernel_input[i]} + {1'b0, kernel_input[i+1]} + 11'(kind_h264_both);
-  end
-
-  // H.264 neighbours across an unavailable edge take the middle sample
-  for (genvar i = 1; i < RAW_SPAN - 1; i++) begin : g_sum
-    logic        keep_left;
-    logic        keep_right;
-    logic [10:0] left_pair;
-    logic [10:0] right_pair;
-
-    assign keep_left  = kind_h264_both && ((at_plus1[i] && !corner_avail_q) || (at_corner[i] && !left_avail_q));
-    assign keep_right = kind_h264_both && ((at_minus1[i] && !corner_avail_q) || (at_corner[i] && !above_avail_q));
-    assign left_pair  = keep_left ? {kernel_input[i], 1'b1} : pair[i-1];
-    assign right_pair = keep_right ? {kernel_input[i], 1'b1} : pair[i];
-    assign sum[i]     = {1'b0, left_pair} + {1'b0, right_pair};
-  end
-
-  // ----------------------------------------------------------------
-  // H.264 Intra 8x8 filtered samples, raw positions 1 to 23
-  // ----------------------------------------------------------------
-  localparam int HALF_LAST = 22;
-
-  logic [9:0] smoothed [1:HALF_LAST+1];
-
-  for (genvar i = 1; i <= HALF_LAST + 1; i++) begin : g_smoothed
-    logic keep;
-
-    // an unavailable edge keeps its substituted samples unfiltered
-    assign keep = (top_side[i] && !above_avail_q) || (left_side[i] && !left_avail_q)
-               || (at_corner[i] && !corner_avail_q);
-
-    always_comb begin
-      if (h264_top[i]) begin
-        smoothed[i] = h264_top_end;
-      end else if (h264_left[i]) begin
-        smoothed[i] = h264_left_end;
-      end else if (keep) begin
-        smoothed[i] = kernel_input[i];
-      end else begin
-        smoothed[i] = sum[i][11:2];
+      if (i >= 1 && i <= H264_SPAN) begin : g_h264
+        assign corner_sample[i] = ({10{corner_taken}} & corner_copy) | h264_span[i];
+      end else begin : g_plain
+        assign corner_sample[i] = {10{corner_taken}} & corner_copy;
       end
     end
+  end
+
+
+  for (genvar c = 0; c < COPIES; c++) begin : g_copy
+    for (genvar g = 0; g < RAW_SPAN / GROUP; g++) begin : g_group
+      (* keep *) logic [9:0] top_end_copy;
+      (* keep *) logic [9:0] left_end_copy;
+
+      always_ff @(posedge clk) begin
+        if (advance) begin
+          top_end_copy  <= top_candidate[top_end[8:2]];
+          left_end_copy <= issue_left_end_sample;
+        end
+      end
+
+      for (genvar i = g * GROUP; i < (g + 1) * GROUP; i++) begin : g_position
+        (* keep *) logic raw_taken;
+        (* keep *) logic top_taken;
+        (* keep *) logic left_taken;
+        logic [9:0]      extra;
+
+        always_ff @(posedge clk) begin
+          if (advance) begin
+            raw_taken  <= take_raw[i];
+            top_taken  <= take_top[i];
+            left_taken <= take_left[i];
+          end
+        end
+
+        if (c == 0) begin : g_corner
+          assign extra = corner_sample[i];
+        end else if (c == 1 && i >= 1 && i <= H264_SPAN) begin : g_h264
+          assign extra = h264_span[i];
+        end else begin : g_plain
+          assign extra = '0;
+        end
+
+        assign sample_copy[c][i] = ({10{raw_taken}} & raw_span[i*10 +: 10])
+                                 | ({10{top_taken}} & top_end_copy)
+                                 | ({10{left_taken}} & left_end_copy)
+                                 | extra;
+      end
+    end
+  end
+
+  logic [9:0] sample     [RAW_SPAN];
+  logic [9:0] sum_sample [RAW_SPAN];
+  logic [9:0] tap_sample [RAW_SPAN];
+
+  for (genvar i = 0; i < RAW_SPAN; i++) begin : g_sample
+    assign sample[i]     = sample_copy[0][i];
+    assign sum_sample[i] = sample_copy[1][i];
+    assign tap_sample[i] = sample_copy[2][i];
   end
 
   // ----------------------------------------------------------------
   // Kernels at raw positions 2 to RAW_SPAN-3
   // ----------------------------------------------------------------
-  // One adder serves every rounded kernel, in sixteenths:
-  //   [1 2 1]          4 S
-  //   [5 6 5]          5 S - 4 x
-  //   [2 4 4 4 2]      2 S(-1) + 2 S(+1)
-  // where S is the [1 2 1] sum and x the middle sample.
+  // Every rounded kernel is one sum of six terms plus 8, in sixteenths,
+  // over the samples a2 a x c c2 around the position:
+  //   [1 2 1]          4a + 4x + 4c + 4x
+  //   [5 6 5]          4a + 4x + 4c + 2x + a + c
+  //   [2 4 4 4 2]      4a + 4x + 4c + 2 a2 + 2 c2
+  // Next to the corner the far tap of [2 4 4 4 2] repeats the corner.
+  // H.264 neighbours across an unavailable edge take the middle sample,
+  // so 4a or 4c moves to the last two terms as 4x.
   localparam int FIRST = 2;
   localparam int LAST  = RAW_SPAN - 3;
 
   logic [11:0] centre [FIRST:LAST];
 
   for (genvar i = FIRST; i <= LAST; i++) begin : g_kernel
-    logic [9:0]  middle;
-    logic        on_top;
-    logic [1:0]  strength;
-    logic        upsampled;
-    logic        use_five;
-    logic        use_wide;
-    logic [11:0] sum_before;
-    logic [11:0] sum_after;
-    logic [13:0] first_term;
-    logic [13:0] second_term;
-    logic [13:0] third_term;
-    logic [13:0] constant;
-    logic [13:0] kernel;
-    logic [9:0]  rounded;
-    logic        h264_keep;
+    (* keep *) logic use_sum;
     logic        use_raw;
-    logic [9:0]  value;
+    logic        use_kernel;
+    logic        use_121;
+    logic        use_565;
+    logic        use_lower;
+    logic        use_upper;
+    logic        use_far_lower;
+    logic        use_near_lower;
+    logic        use_far_upper;
+    logic        use_near_upper;
+    logic        keep_lower;
+    logic        keep_upper;
 
-    assign middle    = kernel_input[i];
-    assign on_top    = top_side[i];
-    assign strength  = on_top ? strength_top_q : strength_left_q;
-    assign upsampled = on_top ? upsample_top_q : upsample_left_q;
-    assign use_five  = kind_edge && strength == 2'd2;
-    assign use_wide  = kind_edge && strength == 2'd3;
+    // per-position selects, so that no block control fans out across the span
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        logic       on_top;
+        logic [1:0] strength;
+        logic       upsampled;
+        logic       at_corner;
+        logic       at_plus1;
+        logic       at_minus1;
+        logic       filter_edge;
+        logic       filter_smooth;
+        logic       filter_h264;
+        logic       wide;
+        logic       five;
+        logic       hold_lower;
+        logic       hold_upper;
 
-    // the far taps next to the corner stay on their own side
-    assign sum_before = at_plus1[i] ? corner_top_sum : sum[i-1];
-    assign sum_after  = at_minus1[i] ? corner_left_sum : sum[i+1];
+        on_top        = after[i];
+        strength      = on_top ? strength_top : strength_left;
+        upsampled     = on_top ? upsample_top : upsample_left;
+        at_corner     = after[i+1] && !after[i];
+        at_plus1      = after[i] && !after[i-1];
+        at_minus1     = after[i+2] && !after[i+1];
+        filter_edge   = issue_edge && !at_corner && !upsampled && strength != 2'd0;
+        filter_smooth = issue_smooth && !far_out[i];
+        filter_h264   = issue_h264 && !((on_top && !above_avail) || (!after[i+1] && !left_avail)
+                                     || (at_corner && !corner_avail));
+        wide          = strength == 2'd3;
+        five          = strength == 2'd2;
+        hold_lower    = issue_h264 && ((at_plus1 && !corner_avail) || (at_corner && !left_avail));
+        hold_upper    = issue_h264 && ((at_minus1 && !corner_avail) || (at_corner && !above_avail));
 
-    always_comb begin
-      if (use_wide) begin
-        first_term  = {1'b0, sum_before, 1'b0};
-        second_term = {1'b0, sum_after, 1'b0};
-        third_term  = '0;
-      end else if (use_five) begin
-        first_term  = {sum[i], 2'b00};
-        second_term = {2'b00, sum[i]};
-        third_term  = ~{2'b00, middle, 2'b00};
-      end else begin
-        first_term  = {sum[i], 2'b00};
-        second_term = '0;
-        third_term  = '0;
+        use_sum        <= issue_sum;
+        use_kernel     <= !issue_sum && (filter_edge || filter_smooth || filter_h264);
+        use_raw        <= !issue_sum && !(filter_edge || filter_smooth || filter_h264);
+        use_121        <= !(issue_edge && (wide || five));
+        use_565        <= issue_edge && five;
+        use_lower      <= !hold_lower;
+        use_upper      <= !hold_upper;
+        keep_lower     <= hold_lower;
+        keep_upper     <= hold_upper;
+        use_far_lower  <= issue_edge && wide && !at_plus1;
+        use_near_lower <= issue_edge && wide && at_plus1;
+        use_far_upper  <= issue_edge && wide && !at_minus1;
+        use_near_upper <= issue_edge && wide && at_minus1;
       end
     end
 
-    // 8 rounds, and the 9 of [5 6 5] also completes the negated middle
-    // term. The H.264 sums hold their rounding already.
-    always_comb begin
-      if (use_five) begin
-        constant = 14'd9;
-      end else if (kind_h264_both) begin
-        constant = 14'd0;
-      end else begin
-        constant = 14'd8;
-      end
-    end
+    logic [9:0]  far_lower;
+    logic [9:0]  lower;
+    logic [9:0]  middle;
+    logic [9:0]  upper;
+    logic [9:0]  far_upper;
+    logic [13:0] term [6];
+    logic [13:0] low_sum;
+    logic [13:0] low_carry;
+    logic [13:0] high_sum;
+    logic [13:0] high_carry;
+    logic [13:0] level2_sum;
+    logic [13:0] level2_carry;
+    logic [13:0] level3_sum;
+    logic [13:0] level3_carry;
+    logic [13:0] level4_sum;
+    logic [13:0] level4_carry;
+    logic [13:0] kernel;
+    logic [11:0] total;
+    logic [11:0] total_sum;
+    logic [11:0] total_carry;
 
-    assign kernel  = first_term + second_term + third_term + constant;
-    assign rounded = kernel[13:4];
+    assign far_lower = sample[i-2];
+    assign lower     = sample[i-1];
+    assign middle    = sample[i];
+    assign upper     = sample[i+1];
+    assign far_upper = sample[i+2];
 
-    assign h264_keep = (top_side[i] && !above_avail_q) || (left_side[i] && !left_avail_q)
-                    || (at_corner[i] && !corner_avail_q);
+    assign term[0] = {14{use_lower}} & {2'b00, lower, 2'b00};
+    assign term[1] = {2'b00, middle, 2'b00};
+    assign term[2] = {14{use_upper}} & {2'b00, upper, 2'b00};
+    assign term[3] = ({14{use_121}} & {2'b00, middle, 2'b00})
+                   | ({14{use_565}} & {3'b000, middle, 1'b0});
+    assign term[4] = ({14{use_565}} & {4'b0000, lower})
+                   | ({14{use_far_lower}} & {3'b000, far_lower, 1'b0})
+                   | ({14{use_near_lower}} & {3'b000, lower, 1'b0})
+                   | ({14{keep_lower}} & {2'b00, middle, 2'b00});
+    assign term[5] = ({14{use_565}} & {4'b0000, upper})
+                   | ({14{use_far_upper}} & {3'b000, far_upper, 1'b0})
+                   | ({14{use_near_upper}} & {3'b000, upper, 1'b0})
+                   | ({14{keep_upper}} & {2'b00, middle, 2'b00});
 
-    always_comb begin
-      use_raw = 1'b1;
-      if (kind_smooth) begin
-        use_raw = far_out[i];
-      end
-      if (kind_h264) begin
-        use_raw = h264_keep;
-      end
-      if (kind_edge) begin
-        use_raw = at_corner[i] || upsampled || strength == 2'd0;
-      end
-    end
+    assign low_sum   = 14'(carry_save_sum(32'(term[0]), 32'(term[1]), 32'(term[2])));
+    assign low_carry = 14'(carry_save_carry(32'(term[0]), 32'(term[1]), 32'(term[2])));
+    assign high_sum   = 14'(carry_save_sum(32'(term[3]), 32'(term[4]), 32'(term[5])));
+    assign high_carry = 14'(carry_save_carry(32'(term[3]), 32'(term[4]), 32'(term[5])));
+    assign level2_sum      = 14'(carry_save_sum(32'(low_sum), 32'(low_carry), 32'(high_sum)));
+    assign level2_carry    = 14'(carry_save_carry(32'(low_sum), 32'(low_carry), 32'(high_sum)));
+    assign level3_sum      = 14'(carry_save_sum(32'(level2_sum), 32'(level2_carry), 32'(high_carry)));
+    assign level3_carry    = 14'(carry_save_carry(32'(level2_sum), 32'(level2_carry), 32'(high_carry)));
+    assign level4_sum      = 14'(carry_save_sum(32'(level3_sum), 32'(level3_carry), 32'd8));
+    assign level4_carry    = 14'(carry_save_carry(32'(level3_sum), 32'(level3_carry), 32'd8));
+    assign addend_a[ADD_KERNEL + i - FIRST]     = 16'(level4_sum);
+    assign addend_b[ADD_KERNEL + i - FIRST]     = 16'(level4_carry);
+    assign addend_carry[ADD_KERNEL + i - FIRST] = 1'b0;
+    assign kernel                               = 14'(add_result[ADD_KERNEL + i - FIRST]);
 
-    assign value     = use_raw ? middle : rounded;
-    assign centre[i] = kind_sum ? sum[i] : {value, 2'b00};
+    // unrounded [1 2 1] sum
+    assign total_sum   = 12'(carry_save_sum(32'(sum_sample[i-1]), 32'({sum_sample[i], 1'b0}), 32'(sum_sample[i+1])));
+    assign total_carry = 12'(carry_save_carry(32'(sum_sample[i-1]), 32'({sum_sample[i], 1'b0}), 32'(sum_sample[i+1])));
+    assign addend_a[ADD_TOTAL + i - FIRST]     = 16'(total_sum);
+    assign addend_b[ADD_TOTAL + i - FIRST]     = 16'(total_carry);
+    assign addend_carry[ADD_TOTAL + i - FIRST] = 1'b0;
+    assign total                               = 12'(add_result[ADD_TOTAL + i - FIRST]);
+
+    assign centre[i] = ({12{use_sum}} & total)
+                     | ({12{use_raw}} & {middle, 2'b00})
+                     | ({12{use_kernel}} & {kernel[13:4], 2'b00});
   end
 
   // ----------------------------------------------------------------
   // Half-sample values of the doubled arrays
   // ----------------------------------------------------------------
-  logic [11:0] half [2:HALF_LAST];
-  logic [11:0] even [2:HALF_LAST];
+  localparam int HALF_LAST = 22;
 
-  logic [10:0] smoothed_pair [1:HALF_LAST];
+  logic [11:0] half_pair   [2:HALF_LAST];
+  logic [11:0] half_upsample [2:HALF_LAST];
 
-  for (genvar i = 1; i <= HALF_LAST; i++) begin : g_smoothed_pair
-    assign smoothed_pair[i] = {1'b0, smoothed[i]} + {1'b0, smoothed[i+1]};
+  // the corner of the upsampling taps in two copies, one for each half
+  logic [9:0] tap_corner [2:HALF_LAST];
+
+  for (genvar g = 0; g < 2; g++) begin : g_tap_corner
+    (* keep *) logic [9:0] corner_copy;
+
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        corner_copy <= issue_corner;
+      end
+    end
+
+    for (genvar i = 2 + g * 11; i <= HALF_LAST && i < 13 + g * 11; i++) begin : g_position
+      assign tap_corner[i] = corner_copy;
+    end
   end
 
   for (genvar i = 2; i <= HALF_LAST; i++) begin : g_half
+    logic               first_at_corner;
+    logic               last_at_corner;
     logic [9:0]         first_tap;
     logic [9:0]         last_tap;
-    logic [10:0]        outer_pair;
+    logic [15:0]        term [6];
+    logic [15:0] low_sum;
+    logic [15:0] low_carry;
+    logic [15:0] high_sum;
+    logic [15:0] high_carry;
+    logic [15:0] level2_sum;
+    logic [15:0] level2_carry;
+    logic [15:0] level3_sum;
+    logic [15:0] level3_carry;
+    logic [15:0] level4_sum;
+    logic [15:0] level4_carry;
     logic signed [15:0] interpolated;
     logic               overflow;
     logic [9:0]         interpolated_clip;
-    logic [11:0]        smoothed_sum;
 
     // upsampling taps keep the corner to their own side
-    assign first_tap    = at_corner[i] ? corner : kernel_input[i-1];
-    assign last_tap     = (at_minus1[i] || at_minus2[i]) ? corner : kernel_input[i+2];
-    assign outer_pair   = {1'b0, first_tap} + {1'b0, last_tap};
-    assign interpolated = $signed({2'b00, pair[i], 3'b000}) + $signed({5'd0, pair[i]})
-                        - $signed({5'd0, outer_pair}) + 16'sd8;
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        first_at_corner <= after[i+1] && !after[i];
+        last_at_corner  <= (after[i+2] && !after[i+1]) || (after[i+3] && !after[i+2]);
+      end
+    end
+
+    assign first_tap = first_at_corner ? tap_corner[i] : tap_sample[i-1];
+    assign last_tap  = last_at_corner ? tap_corner[i] : tap_sample[i+2];
+
+    assign addend_a[ADD_PAIR + i - 2]     = 16'(sum_sample[i]);
+    assign addend_b[ADD_PAIR + i - 2]     = 16'(sum_sample[i+1]);
+    assign addend_carry[ADD_PAIR + i - 2] = 1'b0;
+    assign half_pair[i]                   = {add_result[ADD_PAIR + i - 2][10:0], 1'b0};
+
+    // 9 (b + c) - a - d + 8, the two negations completed by the constant
+    assign term[0] = {3'b000, tap_sample[i], 3'b000};
+    assign term[1] = {6'b000000, tap_sample[i]};
+    assign term[2] = {3'b000, tap_sample[i+1], 3'b000};
+    assign term[3] = {6'b000000, tap_sample[i+1]};
+    assign term[4] = ~{6'b000000, first_tap};
+    assign term[5] = ~{6'b000000, last_tap};
+
+    assign low_sum   = 16'(carry_save_sum(32'(term[0]), 32'(term[1]), 32'(term[2])));
+    assign low_carry = 16'(carry_save_carry(32'(term[0]), 32'(term[1]), 32'(term[2])));
+    assign high_sum   = 16'(carry_save_sum(32'(term[3]), 32'(term[4]), 32'(term[5])));
+    assign high_carry = 16'(carry_save_carry(32'(term[3]), 32'(term[4]), 32'(term[5])));
+    assign level2_sum      = 16'(carry_save_sum(32'(low_sum), 32'(low_carry), 32'(high_sum)));
+    assign level2_carry    = 16'(carry_save_carry(32'(low_sum), 32'(low_carry), 32'(high_sum)));
+    assign level3_sum      = 16'(carry_save_sum(32'(level2_sum), 32'(level2_carry), 32'(high_carry)));
+    assign level3_carry    = 16'(carry_save_carry(32'(level2_sum), 32'(level2_carry), 32'(high_carry)));
+    assign level4_sum      = 16'(carry_save_sum(32'(level3_sum), 32'(level3_carry), 32'd10));
+    assign level4_carry    = 16'(carry_save_carry(32'(level3_sum), 32'(level3_carry), 32'd10));
+    assign addend_a[ADD_UPSAMPLE + i - 2]     = level4_sum;
+    assign addend_b[ADD_UPSAMPLE + i - 2]     = level4_carry;
+    assign addend_carry[ADD_UPSAMPLE + i - 2] = 1'b0;
+    assign interpolated                       = $signed(add_result[ADD_UPSAMPLE + i - 2]);
 
     // the sum lies between -2,038 and 18,422
     assign overflow = depth10_q ? interpolated[14] : |interpolated[14:12];
@@ -576,20 +919,7 @@ module ipred_reffilt
       end
     end
 
-    // H.264 Intra 8x8 doubles its filtered samples, the others their raw ones
-    assign smoothed_sum  = {1'b0, smoothed_pair[i-1]} + {1'b0, smoothed_pair[i]};
-
-    always_comb begin
-      if (kind_upsample) begin
-        half[i] = {interpolated_clip, 2'b00};
-      end else if (kind_double_h264) begin
-        half[i] = {smoothed_pair[i], 1'b0};
-      end else begin
-        half[i] = {pair[i], 1'b0};
-      end
-    end
-
-    assign even[i] = kind_double_h264 ? smoothed_sum : centre[i];
+    assign half_upsample[i] = {interpolated_clip, 2'b00};
   end
 
   // ----------------------------------------------------------------
@@ -599,17 +929,10 @@ module ipred_reffilt
   // the slope of its own side, built as a multiple of eight slopes plus
   // one of eight prepared sums.
   logic [RAMP_BITS-1:0] ramp_origin;
-  logic [RAMP_BITS-1:0] top_unit   [8];
-  logic [RAMP_BITS-1:0] left_unit  [8];
   logic [RAMP_BITS-1:0] top_group  [5];
   logic [RAMP_BITS-1:0] left_group [5];
 
-  assign ramp_origin = {strong_corner_q, 6'd32};
-
-  for (genvar b = 0; b < 8; b++) begin : g_unit
-    assign top_unit[b]  = ramp_origin + top_offset + top_slope[b];
-    assign left_unit[b] = ramp_origin + left_offset + left_slope[b];
-  end
+  assign ramp_origin = {corner, 6'd32};
 
   for (genvar a = 0; a < 5; a++) begin : g_group
     if (a == 4) begin : g_four
@@ -625,16 +948,52 @@ module ipred_reffilt
   // raw index j + 2.
   logic [11:0] strong_value [SPAN];
 
+  // the ramp origin in two copies, one for each half of the span
+  logic [RAMP_BITS-1:0] span_origin [SPAN];
+
+  for (genvar g = 0; g < 2; g++) begin : g_origin
+    (* keep *) logic [9:0] corner_copy;
+
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        corner_copy <= issue_corner;
+      end
+    end
+
+    for (genvar j = g * SPAN / 2; j < (g + 1) * SPAN / 2; j++) begin : g_position
+      assign span_origin[j] = {corner_copy, 6'd32};
+    end
+  end
+
   for (genvar j = 0; j < SPAN; j++) begin : g_strong
     logic                 on_top;
+    logic [RAMP_BITS-1:0] offset;
+    logic [RAMP_BITS-1:0] slope;
     logic [RAMP_BITS-1:0] group;
-    logic [RAMP_BITS-1:0] unit;
+    logic [RAMP_BITS-1:0] level1_sum;
+    logic [RAMP_BITS-1:0] level1_carry;
+    logic [RAMP_BITS-1:0] level2_sum;
+    logic [RAMP_BITS-1:0] level2_carry;
     logic [RAMP_BITS-1:0] ramp;
 
-    assign on_top = after[j+3];
-    assign unit   = on_top ? top_unit[j%8] : left_unit[j%8];
-    assign group  = on_top ? top_group[j/8] : left_group[j/8];
-    assign ramp   = group + unit;
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        on_top <= after[j+3];
+      end
+    end
+
+    assign offset       = on_top ? top_offset : left_offset;
+    assign slope        = on_top ? top_slope[j%8] : left_slope[j%8];
+    assign group        = on_top ? top_group[j/8] : left_group[j/8];
+    assign level1_sum   = RAMP_BITS'(carry_save_sum(32'(span_origin[j]), 32'(offset), 32'(slope)));
+    assign level1_carry = RAMP_BITS'(carry_save_carry(32'(span_origin[j]), 32'(offset), 32'(slope)));
+    assign level2_sum   = RAMP_BITS'(carry_save_sum(32'(level1_sum), 32'(level1_carry), 32'(group)));
+    assign level2_carry = RAMP_BITS'(carry_save_carry(32'(level1_sum), 32'(level1_carry), 32'(group)));
+    assign addend_a[ADD_RAMP + j]     = level2_sum;
+    assign addend_b[ADD_RAMP + j]     = level2_carry;
+    assign addend_carry[ADD_RAMP + j] = 1'b0;
+    assign ramp                       = add_result[ADD_RAMP + j];
+
     assign strong_value[j] = {ramp[15:6], 2'b00};
   end
 
@@ -642,33 +1001,109 @@ module ipred_reffilt
   // Span output
   // ----------------------------------------------------------------
   // A doubled span interleaves whole samples and halves from raw index 2,
-  // starting with a half when base is odd.
-  logic [11:0] span_next [SPAN];
+  // starting with a half when base is odd. Each entry registers its own
+  // choice of source from the filter kind alone. Flatness settles late in
+  // the shift stage, so it is registered apart in a few copies and joins
+  // the choice beside the data.
+  logic flat_copy [4];
 
-  for (genvar j = 0; j < SPAN; j++) begin : g_out
-    logic [11:0] doubled_value;
-
-    if (j % 2 == 0) begin : g_even
-      assign doubled_value = odd_base_q ? half[j/2 + 2] : even[j/2 + 2];
-    end else begin : g_odd
-      assign doubled_value = odd_base_q ? even[(j+1)/2 + 2] : half[(j-1)/2 + 2];
-    end
-
-    always_comb begin
-      if (kind_halves) begin
-        span_next[j] = doubled_value;
-      end else if (kind_ramp) begin
-        span_next[j] = strong_value[j];
-      end else begin
-        span_next[j] = centre[j+2];
-      end
-    end
+  for (genvar g = 0; g < 4; g++) begin : g_flat
+    (* keep *) logic flat;
 
     always_ff @(posedge clk) begin
       if (advance) begin
-        span_q[j*12 +: 12] <= span_next[j];
+        flat <= issue_flat;
       end
     end
+
+    assign flat_copy[g] = flat;
+  end
+
+  for (genvar j = 0; j < SPAN; j++) begin : g_out
+    localparam int WHOLE = (j % 2 == 0) ? j/2 + 2 : (j+1)/2 + 2;
+    localparam int HALF  = (j % 2 == 0) ? j/2 + 2 : (j-1)/2 + 2;
+
+    (* keep *) logic pick_centre;
+    (* keep *) logic pick_strong;
+    (* keep *) logic pick_whole;
+    (* keep *) logic pick_pair;
+    (* keep *) logic pick_upsample;
+    logic            take_centre;
+    logic            take_ramp;
+
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        logic half_slot;
+
+        half_slot     = (j % 2 == 0) ? issue_base[0] : !issue_base[0];
+        pick_centre   <= !issue_halves && !issue_strong;
+        pick_strong   <= issue_strong;
+        pick_whole    <= issue_halves && !half_slot;
+        pick_pair     <= issue_halves && !issue_upsample && half_slot;
+        pick_upsample <= issue_upsample && half_slot;
+      end
+    end
+
+    assign take_centre = pick_centre || (pick_strong && !flat_copy[j/10]);
+    assign take_ramp   = pick_strong && flat_copy[j/10];
+
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        span_q[j*12 +: 12] <= ({12{take_centre}} & centre[j+2])
+                            | ({12{take_ramp}} & strong_value[j])
+                            | ({12{pick_whole}} & centre[WHOLE])
+                            | ({12{pick_pair}} & half_pair[HALF])
+                            | ({12{pick_upsample}} & half_upsample[HALF]);
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Adder bank
+  // ----------------------------------------------------------------
+  // ABC maps an adder that it takes for short as a ripple chain, which
+  // the filter stage cannot afford after its selects and carry-save
+  // levels. Every adder is therefore a Sklansky prefix tree whose levels
+  // are kept as nets, so that the mapping keeps four carry levels.
+  for (genvar n = 0; n < ADDERS; n++) begin : g_adder
+    localparam int WIDTH = adder_width(n);
+
+    logic [15:0] half_sum;
+    logic [15:0] generated  [5];
+    logic [15:0] propagated [5];
+
+    assign half_sum      = addend_a[n] ^ addend_b[n];
+    assign generated[0]  = (addend_a[n] & addend_b[n]) | {15'd0, half_sum[0] & addend_carry[n]};
+    assign propagated[0] = half_sum;
+
+    for (genvar l = 1; l <= 4; l++) begin : g_level
+      localparam int BLOCK = 1 << (l - 1);
+
+      for (genvar k = 0; k < 16; k++) begin : g_bit
+        localparam int LOWER = (k / (2 * BLOCK)) * (2 * BLOCK) + BLOCK - 1;
+
+        if ((k / BLOCK) % 2 == 1 && k < WIDTH - 1) begin : g_join
+          (* keep *) logic carry;
+
+          assign carry               = generated[l-1][k] | (propagated[l-1][k] & generated[l-1][LOWER]);
+          assign generated[l][k]     = carry;
+
+          if (l < 4) begin : g_span
+            (* keep *) logic pass;
+
+            assign pass             = propagated[l-1][k] & propagated[l-1][LOWER];
+            assign propagated[l][k] = pass;
+          end else begin : g_last
+            assign propagated[l][k] = 1'b0;
+          end
+        end else begin : g_pass
+          assign generated[l][k]  = generated[l-1][k];
+          assign propagated[l][k] = propagated[l-1][k];
+        end
+      end
+    end
+
+    assign add_result[n] = half_sum ^ {generated[4][14:0], addend_carry[n]};
   end
 
   // ----------------------------------------------------------------
