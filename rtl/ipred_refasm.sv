@@ -285,7 +285,8 @@ module ipred_refasm
   logic              forward_expected;
   logic              forward_beat_seen;
   logic              left_forward_now;
-  logic              above_forward_now;
+  logic [3:0]        above_forward_now;
+  (* keep *) logic [3:0] forward_expected_above;
 
   // cap_valid comes from the output stage with a large fanout, so it
   // meets only a few late gates here. Whether A's next beat is the one
@@ -482,9 +483,16 @@ module ipred_refasm
 
   // asm_ready and the substitution are registered from the next state,
   // so the intake and the slot loads see them straight from flip-flops
+  // The next state is READY only from FETCH, SETTLE or READY, where the
+  // forward flags keep their values, so the plan's cover decode stays off
+  // this path
+  logic ready_next;
   logic substitute_next;
 
-  assign substitute_next = (state_next == READY) && (!forward_armed_next || forward_done_next) && !present_valid_next;
+  assign ready_next      = ((state == FETCH) && fetch_done && !picture.constrained) || (state == SETTLE)
+                        || ((state == READY) && !accept && !substitute_now);
+  assign substitute_next = ready_next && (!forward_armed || forward_done || (forward_beat_seen && cap_last))
+                        && !present_valid_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -525,9 +533,11 @@ module ipred_refasm
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      forward_expected <= 1'b0;
+      forward_expected       <= 1'b0;
+      forward_expected_above <= '0;
     end else begin
-      forward_expected <= forward_armed_next && !forward_done_next && (captured_count_next == forward_index_next);
+      forward_expected       <= forward_armed_next && !forward_done_next && (captured_count_next == forward_index_next);
+      forward_expected_above <= {4{forward_armed_next && !forward_done_next && (captured_count_next == forward_index_next)}};
     end
   end
 
@@ -645,7 +655,6 @@ module ipred_refasm
   logic         beat_medium;
 
   logic [39:0]       right_samples;
-  logic [159:0]      bottom_samples;
   logic [SLOTS-1:0]  forward_left_write;
   logic [3:0]        forward_left_mask;
   logic [SLOTS-1:0]  forward_above_write;
@@ -674,7 +683,6 @@ module ipred_refasm
       columns_left    <= tiles_across - 3'd1;
       rows_left       <= (a_log2_h > 3'd4) ? 3'(8'd1 << (a_log2_h - 3'd4)) - 3'd1 : 3'd0;
       row_phase       <= '0;
-      above_target    <= a_dx;
       for (int k = 0; k < REACH + SLOTS; k++) begin
         left_place[k]      <= (a_dy == 8'(k - REACH));
         left_place_tile[k] <= (a_dy == 8'(k - REACH));
@@ -691,7 +699,6 @@ module ipred_refasm
         columns_left <= columns_left - 3'd1;
         row_phase    <= '0;
         left_place   <= left_place_tile;
-        above_target <= above_target + 8'(4'd1 << (tile_width_log - 3'd2));
       end else begin
         beats_left      <= tile_beats - 8'd1;
         columns_left    <= tiles_across - 3'd1;
@@ -699,8 +706,40 @@ module ipred_refasm
         row_phase       <= '0;
         left_place      <= left_place_tile << tile_shift;
         left_place_tile <= left_place_tile << tile_shift;
-        above_target    <= a_dx;
       end
+    end
+  end
+
+  // The above target moves with the tile column. The unit of the beat
+  // that each slot position takes is registered as a one-hot pick from
+  // the next target and the beat width, so that the captured samples
+  // meet one select on their way to the slots.
+  logic signed [7:0] above_target_next;
+  logic [3:0]        forward_pick [4];
+
+  always_comb begin
+    above_target_next = above_target;
+    if (plan_load) begin
+      above_target_next = a_dx;
+    end else if (forward_beat_seen && (beats_left == 8'd0)) begin
+      if (columns_left != 3'd0) begin
+        above_target_next = above_target + 8'(4'd1 << (tile_width_log - 3'd2));
+      end else begin
+        above_target_next = a_dx;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [1:0] first_unit;
+    first_unit   = (tile_width_log == 3'd2) ? 2'd3 : (tile_width_log == 3'd3) ? 2'd2 : 2'd0;
+    above_target <= above_target_next;
+    for (int r = 0; r < 4; r++) begin
+      logic [1:0] offset;
+      logic [2:0] unit;
+      offset          = 2'(r) - above_target_next[1:0];
+      unit            = 3'(offset) + 3'(first_unit);
+      forward_pick[r] <= (unit < 3'd4) ? (4'd1 << unit[1:0]) : 4'd0;
     end
   end
 
@@ -789,25 +828,24 @@ module ipred_refasm
         right_samples[10*p +: 10] = sample(cap_samples, 15);
       end
     end
-    if (beat_narrow) begin
-      bottom_samples = {120'd0, cap_samples[159:120]};
-    end else if (beat_medium) begin
-      bottom_samples = {80'd0, cap_samples[159:80]};
-    end else begin
-      bottom_samples = cap_samples;
-    end
 
     left_forward_now    = cap_valid && forward_expected && forward_left && right_edge && left_place_any;
-    above_forward_now   = cap_valid && forward_expected && forward_above && bottom_edge && above_hit_any;
+    // One copy of the forward decision for every eight above slots
+    for (int g = 0; g < 4; g++) begin
+      above_forward_now[g] = cap_valid && forward_expected_above[g] && forward_above && bottom_edge && above_hit_any;
+    end
     forward_left_write  = {SLOTS{left_forward_now}} & left_place[REACH +: SLOTS];
     forward_left_mask   = right_mask;
-    forward_above_write = {SLOTS{above_forward_now}} & above_hit;
+    for (int n = 0; n < SLOTS; n++) begin
+      forward_above_write[n] = above_forward_now[n / 8] && above_hit[n];
+    end
 
-    // Rotate the bottom units so that slot n takes unit n - target
+    // Slot n takes unit n - target of the bottom row
     for (int r = 0; r < 4; r++) begin
-      logic [1:0] j;
-      j = 2'(r) - above_target[1:0];
-      forward_unit[r] = bottom_samples[40*j +: 40];
+      forward_unit[r] = '0;
+      for (int u = 0; u < 4; u++) begin
+        forward_unit[r] = forward_unit[r] | (cap_samples[40*u +: 40] & {40{forward_pick[r][u]}});
+      end
     end
 
   end
@@ -921,7 +959,7 @@ module ipred_refasm
 
   always_comb begin
     left_clash  = column_stage_valid[1] && left_forward_now;
-    above_clash = above_return_valid && above_forward_now;
+    above_clash = above_return_valid && above_forward_now[0];
     left_rearm  = left_clash ? (16'd1 << column_stage_pair[1]) : '0;
     above_rearm = !above_clash ? '0
                 : line_stage_valid[2] ? (16'd1 << line_stage_group[2]) : (16'd1 << row_stage_pair[2]);
@@ -958,7 +996,7 @@ module ipred_refasm
   for (genvar n = 0; n < SLOTS; n++) begin : g_above
     logic read_hit;
     logic fill;
-    assign read_hit = above_return_hit[n] && !(mask_above[n] && mask_on) && !above_forward_now;
+    assign read_hit = above_return_hit[n] && !(mask_above[n] && mask_on) && !above_forward_now[n / 8];
     assign fill     = above_fill_now[n];
 
     always_ff @(posedge clk) begin
@@ -1002,11 +1040,20 @@ module ipred_refasm
   logic [10:0] picture_width_units;
   logic [10:0] picture_height_units;
   logic        picture_clamp;
+  logic [2:0]  picture_format;
+  logic        picture_depth10;
+  (* keep *) logic [7:0] picture_constrained;
 
+  // Local copies of the picture settings, which change only while the
+  // engine is drained. The constrained flag has one copy for every eight
+  // slot flags.
   always_ff @(posedge clk) begin
     picture_width_units  <= 11'((picture.width_m1 + 13'd1) >> 2);
     picture_height_units <= 11'((picture.height_m1 + 13'd1) >> 2);
     picture_clamp        <= (picture.format == FMT_VP9) || (picture.format == FMT_AV1);
+    picture_format       <= picture.format;
+    picture_depth10      <= picture.depth10;
+    picture_constrained  <= {8{picture.constrained}};
   end
 
   // Slot classes, with the picture-edge limits, are registered in PLAN,
@@ -1065,13 +1112,13 @@ module ipred_refasm
     logic             right_ok;
     logic             right_any;
 
-    base = picture.depth10 ? 10'd512 : 10'd128;
+    base = picture_depth10 ? 10'd512 : 10'd128;
 
     for (int m = 0; m < SLOTS; m++) begin
-      left_unit_ok[m]  = left_static_ok[m] && (!picture.constrained || left_flag[m]);
-      above_unit_ok[m] = above_static_ok[m] && (!picture.constrained || above_flag[m]);
+      left_unit_ok[m]  = left_static_ok[m] && (!picture_constrained[m / 4] || left_flag[m]);
+      above_unit_ok[m] = above_static_ok[m] && (!picture_constrained[m / 4] || above_flag[m]);
     end
-    corner_ok  = b_block.corner_avail && (!picture.constrained || corner_flag);
+    corner_ok  = b_block.corner_avail && (!picture_constrained[0] || corner_flag);
     any_ok     = (left_unit_ok != '0) || (above_unit_ok != '0) || corner_ok;
     have_left  = left_unit_ok[0];
     have_above = above_unit_ok[0];
@@ -1088,7 +1135,7 @@ module ipred_refasm
     next_effective_corner = corner_ok;
     next_effective_ar     = 1'b1;
 
-    case (picture.format)
+    case (picture_format)
       FMT_HEVC: begin
         for (int m = 0; m < SLOTS; m++) begin
           next_left_mode[m]  = !any_ok ? MODE_FILL : (left_unit_ok[m] ? MODE_OWN : MODE_SUB);
@@ -1353,6 +1400,18 @@ module ipred_refasm
         assert (column_return_hit[m] == (column_stage_valid[1] && (column_stage_pair[1] == 4'(m / 2))))
           else $error("refasm: registered column hit differs from the stages");
       end
+      for (int r = 0; r < 4; r++) begin
+        logic [1:0]   unit;
+        logic [159:0] bottom;
+        unit   = 2'(r) - above_target[1:0];
+        bottom = beat_narrow ? {120'd0, cap_samples[159:120]} : beat_medium ? {80'd0, cap_samples[159:80]} : cap_samples;
+        assert (!forward_expected || (forward_unit[r] == bottom[40*unit +: 40]))
+          else $error("refasm: registered unit pick differs from the beat width and target");
+      end
+      assert (substitute_next == ((state_next == READY) && (!forward_armed_next || forward_done_next) && !present_valid_next))
+        else $error("refasm: substitution decode differs from the next state");
+      assert (forward_expected_above == {4{forward_expected}})
+        else $error("refasm: forward beat copies differ");
       assert (above_hit_any == (above_hit != '0))
         else $error("refasm: registered hit differs from the hits");
       assert (!(cap_valid && forward_expected) || (bottom_edge == ((rows_left == 3'd0) && (beats_left == 8'd0))))
