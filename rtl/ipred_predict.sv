@@ -31,6 +31,7 @@ module ipred_predict
 
   logic       credit;
   logic [2:0] credits_q;
+  logic [2:0] credits_next;
 
   // ----------------------------------------------------------------
   // Angle and index generator
@@ -678,14 +679,18 @@ module ipred_predict
   // ----------------------------------------------------------------
   // Credits
   // ----------------------------------------------------------------
+  // The credit flag is registered beside the count, because it gates the
+  // take that enables the 2,580 flip-flops of the array copy.
+  assign credits_next = credits_q - 3'(issue_final) + 3'(pop);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits_q <= 3'(QUEUE);
+      credit    <= 1'b1;
     end else begin
-      credits_q <= credits_q - 3'(issue_final) + 3'(pop);
+      credits_q <= credits_next;
+      credit    <= (credits_next != 3'd0);
     end
   end
-
-  assign credit = (credits_q != 3'd0);
 
 endmodule
