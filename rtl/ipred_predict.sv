@@ -272,6 +272,7 @@ module ipred_predict
   localparam logic [3:0] KIND_SMOOTH_H    = 4'd10;
   localparam logic [3:0] KIND_BILINEAR    = 4'd11;
   localparam logic [3:0] KIND_PLANE       = 4'd12;
+  localparam logic [3:0] KIND_ZERO        = 4'd13;
 
   localparam logic [1:0] COMMON_NONE        = 2'd0;
   localparam logic [1:0] COMMON_CORNER      = 2'd1;
@@ -383,6 +384,26 @@ module ipred_predict
     endcase
   end
 
+  // The rounding of the last stage follows the angle generator's shift of
+  // each kind. It is decoded here as well, so that the products stage
+  // takes its rounding row from a register.
+  logic       round;
+  logic [3:0] right_shift;
+
+  always_comb begin
+    round = (s1_kind != KIND_EDGE_V) && (s1_kind != KIND_EDGE_H) && (s1_kind != KIND_PLANE) && (s1_kind != KIND_ZERO);
+    case (s1_kind)
+      KIND_DC_EDGE:                 right_shift = 4'd9;
+      KIND_EDGE_V, KIND_EDGE_H:     right_shift = 4'd8;
+      KIND_PLANAR:                  right_shift = 4'(s1_log2_w) + 4'd3;
+      KIND_SMOOTH:                  right_shift = 4'd11;
+      KIND_SMOOTH_V, KIND_SMOOTH_H: right_shift = 4'd10;
+      KIND_BILINEAR:                right_shift = {s1_log2_w, 1'b1};
+      KIND_PLANE:                   right_shift = 4'd5;
+      default:                      right_shift = 4'd7;
+    endcase
+  end
+
   // ----------------------------------------------------------------
   // Tap select stage: shared operands and the beat constant
   // ----------------------------------------------------------------
@@ -391,6 +412,8 @@ module ipred_predict
   logic       corner_bottom_left_q;
   logic       corner_top_right_q;
   logic [3:0] corner_shift_q;
+  logic       round_q;
+  logic [3:0] right_shift_q;
   logic [2:0] tile_log2;
   logic [3:0] row_select_q [LANES];
 
@@ -402,6 +425,8 @@ module ipred_predict
     corner_bottom_left_q <= corner_bottom_left;
     corner_top_right_q   <= corner_top_right;
     corner_shift_q       <= corner_shift;
+    round_q              <= round;
+    right_shift_q        <= right_shift;
   end
 
   // each lane is one sample of a row of the beat's tile
@@ -443,13 +468,6 @@ module ipred_predict
   // ----------------------------------------------------------------
   // Products stage: beat constants
   // ----------------------------------------------------------------
-  logic [24:0] beat_constant_q;
-  logic [24:0] rounding;
-
-  always_ff @(posedge clk) begin
-    beat_constant_q <= corner_terms;
-  end
-
   // a table of constants, so that the offsets cost no adder
   logic [24:0] rounding_table [32];
 
@@ -459,9 +477,22 @@ module ipred_predict
     assign rounding_table[r] = HALF + OFFSETS;
   end
 
-  assign rounding = rounding_table[{s3_round, s3_right_shift}];
+  logic [24:0] beat_constant_q;
+  logic [24:0] rounding_q;
+
+  always_ff @(posedge clk) begin
+    beat_constant_q <= corner_terms;
+    rounding_q      <= rounding_table[{round_q, right_shift_q}];
+  end
 
 `ifndef SYNTHESIS
+  // the rounding decoded here matches the angle generator's shift
+  always_ff @(posedge clk) begin
+    if (rst_n && s3_valid && rounding_q != rounding_table[{s3_round, s3_right_shift}]) begin
+      $error("rounding of kind with shift %0d and round %0d differs from the angle generator", s3_right_shift, s3_round);
+    end
+  end
+
   // the coarse shift has no step of 256
   logic [8:0] span_shift_s2_q;
   logic [8:0] span_shift_s3_q;
@@ -554,7 +585,7 @@ module ipred_predict
       .weight3       ($signed(s3_weight3[l*10 +: 10])),
       .extra         (extra),
       .beat_constant (beat_constant_q),
-      .rounding      (rounding),
+      .rounding      (rounding_q),
       .first_mode    (first_mode),
       .second_mode   (second_mode),
       .base_wide     (base_wide),
