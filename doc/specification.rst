@@ -427,7 +427,10 @@ column samples into its row samples. It takes the block controls and the
 base with the array in the shift stage, one cycle before the raw span. In
 that cycle it compares every raw position with the corner, the last sample
 of each side and the HEVC filtering range, and registers for each position
-the source of its sample, its kernel and the source of its span entry. It
+the source of its sample, the terms of its kernel and the source of its
+span entry. Whether a position takes its sample, its sum or its rounded
+kernel is needed only behind the adders, so that choice is decoded in the
+filter stage from registered position flags and block controls. It
 also registers the few array samples it needs, the corner and the end
 sample of each side, in copies for groups of positions. The filtered edge
 of an H.264 Intra 8x8 directional block lies at fixed array places (left 8,

@@ -367,20 +367,27 @@ module ipred_reffilt
 
     // Neighbours across an unavailable edge take the middle sample, and an
     // unavailable side keeps its samples, which the sum then returns as
-    // (4 x + 2) / 4.
+    // (4 x + 2) / 4. The two selects are kept as nets, so that the block's
+    // availability drives two gates here and not every bit.
+    (* keep *) logic lower_is_middle;
+    (* keep *) logic upper_is_middle;
+
     if (p > 0) begin : g_top
-      assign keep  = !above_avail;
-      assign lower = (keep || (p == 1 && !corner_avail)) ? middle : array[(127 + p)*10 +: 10];
-      assign upper = (keep || p == H264_LAST - 1) ? middle : array[(129 + p)*10 +: 10];
+      assign keep            = !above_avail;
+      assign lower_is_middle = keep || (p == 1 && !corner_avail);
+      assign upper_is_middle = keep || p == H264_LAST - 1;
     end else if (p == 0) begin : g_corner
-      assign keep  = !corner_avail;
-      assign lower = (keep || !left_avail) ? middle : array[127*10 +: 10];
-      assign upper = (keep || !above_avail) ? middle : array[129*10 +: 10];
+      assign keep            = !corner_avail;
+      assign lower_is_middle = keep || !left_avail;
+      assign upper_is_middle = keep || !above_avail;
     end else begin : g_left
-      assign keep  = !left_avail;
-      assign lower = (keep || p == H264_FIRST + 1) ? middle : array[(127 + p)*10 +: 10];
-      assign upper = (keep || (p == -1 && !corner_avail)) ? middle : array[(129 + p)*10 +: 10];
+      assign keep            = !left_avail;
+      assign lower_is_middle = keep || p == H264_FIRST + 1;
+      assign upper_is_middle = keep || (p == -1 && !corner_avail);
     end
+
+    assign lower = lower_is_middle ? middle : array[(127 + p)*10 +: 10];
+    assign upper = upper_is_middle ? middle : array[(129 + p)*10 +: 10];
 
     logic [11:0] rounded_sum;
     logic [11:0] rounded_carry;
@@ -690,56 +697,104 @@ module ipred_reffilt
 
   logic [11:0] centre [FIRST:LAST];
 
-  for (genvar i = FIRST; i <= LAST; i++) begin : g_kernel
-    (* keep *) logic use_sum;
-    logic        use_raw;
-    logic        use_kernel;
-    logic        use_121;
-    logic        use_565;
-    logic        use_lower;
-    logic        use_upper;
-    logic        use_far_lower;
-    logic        use_near_lower;
-    logic        use_far_upper;
-    logic        use_near_upper;
-    logic        keep_lower;
-    logic        keep_upper;
+  // Block controls of the centre select, registered once for each group
+  // of ten positions
+  localparam int CONTROL_GROUP = 10;
 
-    // per-position selects, so that no block control fans out across the span
+  logic       group_sum          [SPAN/CONTROL_GROUP];
+  logic       group_smooth       [SPAN/CONTROL_GROUP];
+  logic       group_edge         [SPAN/CONTROL_GROUP];
+  logic       group_h264         [SPAN/CONTROL_GROUP];
+  logic [1:0] group_strength_top [SPAN/CONTROL_GROUP];
+  logic [1:0] group_strength_left[SPAN/CONTROL_GROUP];
+  logic       group_upsample_top [SPAN/CONTROL_GROUP];
+  logic       group_upsample_left[SPAN/CONTROL_GROUP];
+  logic       group_above        [SPAN/CONTROL_GROUP];
+  logic       group_left         [SPAN/CONTROL_GROUP];
+  logic       group_corner       [SPAN/CONTROL_GROUP];
+
+  for (genvar g = 0; g < SPAN / CONTROL_GROUP; g++) begin : g_control
+    (* keep *) logic       sum;
+    (* keep *) logic       smooth;
+    (* keep *) logic       edge_filter;
+    (* keep *) logic       h264;
+    (* keep *) logic [1:0] strength_top_copy;
+    (* keep *) logic [1:0] strength_left_copy;
+    (* keep *) logic       upsample_top_copy;
+    (* keep *) logic       upsample_left_copy;
+    (* keep *) logic       above_copy;
+    (* keep *) logic       left_copy;
+    (* keep *) logic       corner_copy;
+
     always_ff @(posedge clk) begin
       if (advance) begin
-        logic       on_top;
+        sum                <= issue_sum;
+        smooth             <= issue_smooth;
+        edge_filter        <= issue_edge;
+        h264               <= issue_h264;
+        strength_top_copy  <= strength_top;
+        strength_left_copy <= strength_left;
+        upsample_top_copy  <= upsample_top;
+        upsample_left_copy <= upsample_left;
+        above_copy         <= above_avail;
+        left_copy          <= left_avail;
+        corner_copy        <= corner_avail;
+      end
+    end
+
+    assign group_sum[g]           = sum;
+    assign group_smooth[g]        = smooth;
+    assign group_edge[g]          = edge_filter;
+    assign group_h264[g]          = h264;
+    assign group_strength_top[g]  = strength_top_copy;
+    assign group_strength_left[g] = strength_left_copy;
+    assign group_upsample_top[g]  = upsample_top_copy;
+    assign group_upsample_left[g] = upsample_left_copy;
+    assign group_above[g]         = above_copy;
+    assign group_left[g]          = left_copy;
+    assign group_corner[g]        = corner_copy;
+  end
+
+  for (genvar i = FIRST; i <= LAST; i++) begin : g_kernel
+    localparam int G = (i - FIRST) / CONTROL_GROUP;
+
+    logic use_121;
+    logic use_565;
+    logic use_lower;
+    logic use_upper;
+    logic use_far_lower;
+    logic use_near_lower;
+    logic use_far_upper;
+    logic use_near_upper;
+    logic keep_lower;
+    logic keep_upper;
+    logic on_top;
+    logic from_corner;
+    logic outside;
+
+    // term selects, needed as the filter stage starts
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        logic       top_side;
         logic [1:0] strength;
-        logic       upsampled;
         logic       at_corner;
         logic       at_plus1;
         logic       at_minus1;
-        logic       filter_edge;
-        logic       filter_smooth;
-        logic       filter_h264;
         logic       wide;
         logic       five;
         logic       hold_lower;
         logic       hold_upper;
 
-        on_top        = after[i];
-        strength      = on_top ? strength_top : strength_left;
-        upsampled     = on_top ? upsample_top : upsample_left;
-        at_corner     = after[i+1] && !after[i];
-        at_plus1      = after[i] && !after[i-1];
-        at_minus1     = after[i+2] && !after[i+1];
-        filter_edge   = issue_edge && !at_corner && !upsampled && strength != 2'd0;
-        filter_smooth = issue_smooth && !far_out[i];
-        filter_h264   = issue_h264 && !((on_top && !above_avail) || (!after[i+1] && !left_avail)
-                                     || (at_corner && !corner_avail));
-        wide          = strength == 2'd3;
-        five          = strength == 2'd2;
-        hold_lower    = issue_h264 && ((at_plus1 && !corner_avail) || (at_corner && !left_avail));
-        hold_upper    = issue_h264 && ((at_minus1 && !corner_avail) || (at_corner && !above_avail));
+        top_side   = after[i];
+        strength   = top_side ? strength_top : strength_left;
+        at_corner  = after[i+1] && !after[i];
+        at_plus1   = after[i] && !after[i-1];
+        at_minus1  = after[i+2] && !after[i+1];
+        wide       = strength == 2'd3;
+        five       = strength == 2'd2;
+        hold_lower = issue_h264 && ((at_plus1 && !corner_avail) || (at_corner && !left_avail));
+        hold_upper = issue_h264 && ((at_minus1 && !corner_avail) || (at_corner && !above_avail));
 
-        use_sum        <= issue_sum;
-        use_kernel     <= !issue_sum && (filter_edge || filter_smooth || filter_h264);
-        use_raw        <= !issue_sum && !(filter_edge || filter_smooth || filter_h264);
         use_121        <= !(issue_edge && (wide || five));
         use_565        <= issue_edge && five;
         use_lower      <= !hold_lower;
@@ -750,8 +805,34 @@ module ipred_reffilt
         use_near_lower <= issue_edge && wide && at_plus1;
         use_far_upper  <= issue_edge && wide && !at_minus1;
         use_near_upper <= issue_edge && wide && at_minus1;
+        on_top         <= after[i];
+        from_corner    <= after[i+1];
+        outside        <= far_out[i];
       end
     end
+
+    // The centre select is needed only behind the adders, so it is decoded
+    // here from the position and the group's block controls.
+    logic       use_sum;
+    logic       use_raw;
+    logic       use_kernel;
+    logic [1:0] strength;
+    logic       upsampled;
+    logic       at_corner;
+    logic       filter_edge;
+    logic       filter_smooth;
+    logic       filter_h264;
+
+    assign strength      = on_top ? group_strength_top[G] : group_strength_left[G];
+    assign upsampled     = on_top ? group_upsample_top[G] : group_upsample_left[G];
+    assign at_corner     = from_corner && !on_top;
+    assign filter_edge   = group_edge[G] && !at_corner && !upsampled && strength != 2'd0;
+    assign filter_smooth = group_smooth[G] && !outside;
+    assign filter_h264   = group_h264[G] && !((on_top && !group_above[G]) || (!from_corner && !group_left[G])
+                                           || (at_corner && !group_corner[G]));
+    assign use_sum       = group_sum[G];
+    assign use_kernel    = !group_sum[G] && (filter_edge || filter_smooth || filter_h264);
+    assign use_raw       = !group_sum[G] && !(filter_edge || filter_smooth || filter_h264);
 
     logic [9:0]  far_lower;
     logic [9:0]  lower;
