@@ -90,7 +90,11 @@ address, write data and read data are qualified by that handshake.
 
 Each domain has its own reset, asserted asynchronously at its port and
 released through a two-stage synchronizer in its own domain. Every other
-flip-flop takes the synchronized reset synchronously or has no reset. This
+flip-flop takes the synchronized reset synchronously or has no reset. The
+core synchronizer's second stage is built nine times over one first stage,
+one copy for each unit and one for each port side, because no single
+register reaches every reset load across the outline within a cycle. The
+copies load the same value on the same edge. This
 is because no scan flip-flop of the kit has an asynchronous reset. The only
 clock gates are those of the macros, so the synchronous reset reaches every
 register. Each reset must stay asserted for at least four cycles of its

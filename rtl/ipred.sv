@@ -45,12 +45,26 @@ module ipred
   // ----------------------------------------------------------------
   // Resets
   // ----------------------------------------------------------------
-  logic core_reset_sync;
-  logic core_rst_n;
+  localparam int RESET_REGS    = 0;
+  localparam int RESET_SEQ     = 1;
+  localparam int RESET_LINEBUF = 2;
+  localparam int RESET_EDGE    = 3;
+  localparam int RESET_REFASM  = 4;
+  localparam int RESET_PREDICT = 5;
+  localparam int RESET_RECON   = 6;
+  localparam int RESET_WEST    = 7;
+  localparam int RESET_EAST    = 8;
+
+  logic [8:0] core_reset_sync;
+  logic [8:0] core_rst_n;
   logic apb_reset_sync;
   logic apb_rst_n;
 
-  ipred_sync u_core_reset (
+  // One copy of the synchronized reset for each unit and port side,
+  // because a single register cannot reach the whole outline in a cycle
+  ipred_sync #(
+    .COPIES (9)
+  ) u_core_reset (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (1'b1),
@@ -65,7 +79,7 @@ module ipred
   );
 
   // Test mode takes both resets straight from the ports
-  assign core_rst_n = scan_mode ? rst_n : core_reset_sync;
+  assign core_rst_n = scan_mode ? {9{rst_n}} : core_reset_sync;
   assign apb_rst_n  = scan_mode ? presetn : apb_reset_sync;
 
   // ----------------------------------------------------------------
@@ -156,9 +170,9 @@ module ipred
   // ----------------------------------------------------------------
   // Port handshakes, forced low from reset assertion
   // ----------------------------------------------------------------
-  assign desc_ready  = desc_ready_q & core_rst_n;
-  assign resid_ready = resid_ready_q & core_rst_n;
-  assign recon_valid = recon_valid_q & core_rst_n;
+  assign desc_ready  = desc_ready_q & core_rst_n[RESET_WEST];
+  assign resid_ready = resid_ready_q & core_rst_n[RESET_WEST];
+  assign recon_valid = recon_valid_q & core_rst_n[RESET_EAST];
   assign pready      = pready_q & apb_rst_n;
 
   assign scan_out = '0;
@@ -194,7 +208,7 @@ module ipred
 
   ipred_regs u_regs (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_rst_n[RESET_REGS]),
     .apb_req       (apb_req),
     .apb_addr      (apb_addr),
     .apb_write     (apb_write),
@@ -222,7 +236,7 @@ module ipred
 
   ipred_seq u_seq (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (core_rst_n[RESET_SEQ]),
     .desc_valid   (desc_valid),
     .desc_ready_q (desc_ready_q),
     .desc_data    (desc_data),
@@ -252,7 +266,7 @@ module ipred
   // ----------------------------------------------------------------
   ipred_linebuf u_linebuf (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (core_rst_n[RESET_LINEBUF]),
     .test_enable       (scan_en),
     .read_valid        (line_read_valid),
     .read_ready        (line_read_ready),
@@ -272,7 +286,7 @@ module ipred
 
   ipred_edge u_edge (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (core_rst_n[RESET_EDGE]),
     .test_enable          (scan_en),
     .picture              (picture),
     .cap_valid            (cap_valid),
@@ -298,7 +312,7 @@ module ipred
 
   ipred_refasm u_refasm (
     .clk                    (clk),
-    .rst_n                  (core_rst_n),
+    .rst_n                  (core_rst_n[RESET_REFASM]),
     .picture                (picture),
     .asm_valid              (asm_valid),
     .asm_ready              (asm_ready),
@@ -338,7 +352,7 @@ module ipred
   // ----------------------------------------------------------------
   ipred_predict u_predict (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (core_rst_n[RESET_PREDICT]),
     .picture    (picture),
     .blk_valid  (blk_valid),
     .blk_ready  (blk_ready),
@@ -352,7 +366,7 @@ module ipred
 
   ipred_recon u_recon (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_rst_n[RESET_RECON]),
     .test_enable   (scan_en),
     .picture       (picture),
     .cmd_valid     (cmd_valid),

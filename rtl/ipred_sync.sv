@@ -4,16 +4,20 @@
 // ==================================================================
 
 module ipred_sync #(
-  parameter int WIDTH = 1
+  parameter int WIDTH  = 1,
+  parameter int COPIES = 1
 ) (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic [WIDTH-1:0] d,
-  output logic [WIDTH-1:0] q
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic [WIDTH-1:0]        d,
+  output logic [COPIES*WIDTH-1:0] q
 );
 
   logic [WIDTH-1:0] stage1;
-  logic [WIDTH-1:0] stage2;
+
+  // Copies of the second stage share the first, so they always agree.
+  // Each drives one region, and synthesis must not merge them.
+  (* keep *) logic [COPIES*WIDTH-1:0] stage2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -21,7 +25,7 @@ module ipred_sync #(
       stage2 <= '0;
     end else begin
       stage1 <= d;
-      stage2 <= stage1;
+      stage2 <= {COPIES{stage1}};
     end
   end
 
