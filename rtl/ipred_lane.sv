@@ -267,7 +267,35 @@ module ipred_lane (
   logic                    overflow;
   logic [9:0]              maximum;
 
-  assign total    = sum_q + carry_q;
+  // The carry is resolved by a parallel prefix whose levels carry keep.
+  // Synthesis sees slack here that the wires to the output queue take,
+  // and would otherwise map the sum back into a ripple.
+  localparam int PREFIX = $clog2(WIDTH);
+
+  for (genvar level = 0; level <= PREFIX; level++) begin : g_prefix
+    (* keep *) logic [WIDTH-1:0] carry_generate;
+    (* keep *) logic [WIDTH-1:0] carry_propagate;
+
+    if (level == 0) begin : g_bits
+      assign carry_generate  = sum_q & carry_q;
+      assign carry_propagate = sum_q ^ carry_q;
+    end else begin : g_merge
+      for (genvar i = 0; i < WIDTH; i++) begin : g_bit
+        localparam int LOW = ((i >> (level - 1)) << (level - 1)) - 1;
+
+        if (((i >> (level - 1)) & 1) == 1) begin : g_join
+          assign carry_generate[i]  = g_prefix[level-1].carry_generate[i]
+                                    | (g_prefix[level-1].carry_propagate[i] & g_prefix[level-1].carry_generate[LOW]);
+          assign carry_propagate[i] = g_prefix[level-1].carry_propagate[i] & g_prefix[level-1].carry_propagate[LOW];
+        end else begin : g_pass
+          assign carry_generate[i]  = g_prefix[level-1].carry_generate[i];
+          assign carry_propagate[i] = g_prefix[level-1].carry_propagate[i];
+        end
+      end
+    end
+  end
+
+  assign total    = g_prefix[0].carry_propagate ^ {g_prefix[PREFIX].carry_generate[WIDTH-2:0], 1'b0};
   assign extended = {{15{total[WIDTH-1]}}, total};
   assign negative = total[WIDTH-1];
   assign overflow = |(total[WIDTH-2:8] & overflow_mask_q);
