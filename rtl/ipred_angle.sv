@@ -1191,6 +1191,16 @@ module ipred_angle
     end
   end
 
+  // Sums of the take, formed in the adder bank after the first beats
+  localparam int TAKE_SUMS = 12;
+  localparam int SUM_BEAT  = 0;
+  localparam int SUM_STEP  = 8;
+
+  logic [20:0] take_addend_a [TAKE_SUMS];
+  logic [20:0] take_addend_b [TAKE_SUMS];
+  logic        take_carry_in [TAKE_SUMS];
+  logic [20:0] take_sum      [TAKE_SUMS];
+
   // Steps scaled by the tile shape are registered with the block, so that
   // the beat iteration does not shift by the tile width.
   logic signed [20:0] down_a_step_q;
@@ -1210,12 +1220,12 @@ module ipred_angle
       minus_inverse3_q <= -21'(decoded.inverse) - (21'(decoded.inverse) <<< 1);
       down_a_step_q   <= decoded.a_step_y <<< take_rows_log2;
       down_l_step_q   <= decoded.l_step_y <<< take_rows_log2;
-      last_a_step_q   <= (decoded.a_step_y <<< take_rows_log2) - decoded.a_step_y;
-      last_l_step_q   <= (decoded.l_step_y <<< take_rows_log2) - decoded.l_step_y;
+      last_a_step_q   <= $signed(take_sum[SUM_STEP]);
+      last_l_step_q   <= $signed(take_sum[SUM_STEP + 1]);
       tile_a_step_q   <= decoded.a_step_x <<< take_tile_w;
       tile_l_step_q   <= decoded.l_step_x <<< take_tile_w;
-      corner_a_step_q <= (decoded.a_step_x <<< take_tile_w) - decoded.a_step_x;
-      corner_l_step_q <= (decoded.l_step_x <<< take_tile_w) - decoded.l_step_x;
+      corner_a_step_q <= $signed(take_sum[SUM_STEP + 2]);
+      corner_l_step_q <= $signed(take_sum[SUM_STEP + 3]);
     end
   end
 
@@ -1500,14 +1510,20 @@ module ipred_angle
   logic signed [20:0] take_l [5];
   beat_t              take_beat [4];
 
-  for (genvar k = 0; k < 5; k++) begin : g_take
-    logic signed [20:0] a_multiple;
-    logic signed [20:0] l_multiple;
-    logic signed [20:0] projection;
+  assign take_a[0] = decoded.a_start;
+  assign take_l[0] = decoded.l_start;
 
-    assign a_multiple = 21'(k) * decoded.a_step_y;
-    assign l_multiple = 21'(k) * decoded.l_step_y;
-    assign take_a[k]  = decoded.a_start + (a_multiple <<< take_rows_log2);
+  for (genvar k = 1; k < 5; k++) begin : g_take
+    logic signed [20:0] a_row_step;
+    logic signed [20:0] l_row_step;
+    logic signed [20:0] l_first;
+    logic signed [20:0] l_second;
+    logic signed [20:0] projection;
+    pair_t              a_pair;
+    pair_t              l_pair;
+
+    assign a_row_step = decoded.a_step_y <<< take_rows_log2;
+    assign l_row_step = decoded.l_step_y <<< take_rows_log2;
 
     // the row terms of the first beats come from the mode table directly
     always_comb begin
@@ -1518,17 +1534,82 @@ module ipred_angle
       endcase
     end
 
-    always_comb begin
-      if (decoded.shape == SHAPE_MAIN_V) begin
-        take_l[k] = decoded.l_start + projection;
-      end else begin
-        take_l[k] = decoded.l_start + (l_multiple <<< take_rows_log2);
+    // k times the row step as at most two shifted terms
+    assign l_first  = (decoded.shape == SHAPE_MAIN_V) ? projection : (k % 2 == 1) ? l_row_step : 21'sd0;
+    assign l_second = (decoded.shape == SHAPE_MAIN_V || k < 2) ? 21'sd0 : l_row_step <<< (k / 2);
+    assign a_pair   = compress(decoded.a_start, (k % 2 == 1) ? a_row_step : 21'sd0,
+                               (k >= 2) ? (a_row_step <<< (k / 2)) : 21'sd0);
+    assign l_pair   = compress(decoded.l_start, l_first, l_second);
+
+    assign take_addend_a[SUM_BEAT + k - 1]     = a_pair.sum;
+    assign take_addend_b[SUM_BEAT + k - 1]     = a_pair.carry;
+    assign take_carry_in[SUM_BEAT + k - 1]     = 1'b0;
+    assign take_addend_a[SUM_BEAT + k + 3]     = l_pair.sum;
+    assign take_addend_b[SUM_BEAT + k + 3]     = l_pair.carry;
+    assign take_carry_in[SUM_BEAT + k + 3]     = 1'b0;
+
+    assign take_a[k] = $signed(take_sum[SUM_BEAT + k - 1]);
+    assign take_l[k] = $signed(take_sum[SUM_BEAT + k + 3]);
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_beat
+    assign take_beat[k] = {6'd0, 6'(k << take_rows_log2), take_a[k], take_l[k]};
+  end
+
+  // the last row and the last column of a beat are the whole step less one
+  assign take_addend_a[SUM_STEP]     = decoded.a_step_y <<< take_rows_log2;
+  assign take_addend_b[SUM_STEP]     = ~decoded.a_step_y;
+  assign take_addend_a[SUM_STEP + 1] = decoded.l_step_y <<< take_rows_log2;
+  assign take_addend_b[SUM_STEP + 1] = ~decoded.l_step_y;
+  assign take_addend_a[SUM_STEP + 2] = decoded.a_step_x <<< take_tile_w;
+  assign take_addend_b[SUM_STEP + 2] = ~decoded.a_step_x;
+  assign take_addend_a[SUM_STEP + 3] = decoded.l_step_x <<< take_tile_w;
+  assign take_addend_b[SUM_STEP + 3] = ~decoded.l_step_x;
+
+  for (genvar n = SUM_STEP; n < TAKE_SUMS; n++) begin : g_step_carry
+    assign take_carry_in[n] = 1'b1;
+  end
+
+  // ABC maps an adder that it takes for short as a ripple chain, and these
+  // follow the whole block decode. Each is a Sklansky prefix tree whose
+  // levels are kept as nets, so that the mapping keeps five carry levels.
+  for (genvar n = 0; n < TAKE_SUMS; n++) begin : g_take_adder
+    logic [20:0] half_sum;
+    logic [20:0] generated  [6];
+    logic [20:0] propagated [6];
+
+    assign half_sum      = take_addend_a[n] ^ take_addend_b[n];
+    assign generated[0]  = (take_addend_a[n] & take_addend_b[n]) | {20'd0, half_sum[0] & take_carry_in[n]};
+    assign propagated[0] = half_sum;
+
+    for (genvar l = 1; l <= 5; l++) begin : g_level
+      localparam int BLOCK = 1 << (l - 1);
+
+      for (genvar k = 0; k < 21; k++) begin : g_bit
+        localparam int LOWER = (k / (2 * BLOCK)) * (2 * BLOCK) + BLOCK - 1;
+
+        if ((k / BLOCK) % 2 == 1 && k < 20) begin : g_join
+          (* keep *) logic carry;
+
+          assign carry               = generated[l-1][k] | (propagated[l-1][k] & generated[l-1][LOWER]);
+          assign generated[l][k]     = carry;
+
+          if (l < 5) begin : g_span
+            (* keep *) logic pass;
+
+            assign pass             = propagated[l-1][k] & propagated[l-1][LOWER];
+            assign propagated[l][k] = pass;
+          end else begin : g_last
+            assign propagated[l][k] = 1'b0;
+          end
+        end else begin : g_pass
+          assign generated[l][k]  = generated[l-1][k];
+          assign propagated[l][k] = propagated[l-1][k];
+        end
       end
     end
 
-    if (k < 4) begin : g_beat
-      assign take_beat[k] = {6'd0, 6'(k << take_rows_log2), take_a[k], take_l[k]};
-    end
+    assign take_sum[n] = half_sum ^ {generated[5][19:0], take_carry_in[n]};
   end
 
   // ----------------------------------------------------------------
@@ -2077,7 +2158,6 @@ module ipred_angle
   logic [1:0]         s1_dc_mode;
   logic [2:0]         s1_log2_h;
   logic               s1_depth10;
-  logic [2:0]         s1_tile_w;
 
   // The row of every lane is registered one-hot (16, 8 and 4 wide tiles)
   // in copies, one for each operand it selects, and so are the rule of its
@@ -2156,7 +2236,6 @@ module ipred_angle
     s1_kind             <= params_q.kind;
     s1_dc_mode          <= params_q.dc_mode;
     s1_log2_w           <= params_q.log2_w;
-    s1_tile_w           <= tile_w_log2;
     s1_log2_h           <= params_q.log2_h;
   end
 
@@ -2363,9 +2442,11 @@ module ipred_angle
   // ----------------------------------------------------------------
   // Lane places and table weights, taken in the filter stage
   // ----------------------------------------------------------------
-  // Every lane gets its own copy of the kind, its own place in the tile
-  // and its smooth weight as registers, so that the weight stage starts
-  // from lane registers. Synthesis keeps the kind copies apart.
+  // Every lane gets its own copy of the tile width and the kind, its own
+  // place in the tile and its smooth weight as registers, so that the
+  // weight stage starts from lane registers. Synthesis keeps the copies
+  // apart.
+  (* keep *) logic [3*LANES-1:0] s1_tile_w_lane;
   (* keep *) logic [4*LANES-1:0] s2_kind_lane;
   (* keep *) logic [15:0]        s2_kind_row;
   logic [1:0]                    s2_row [LANES];
@@ -2381,8 +2462,12 @@ module ipred_angle
     logic [5:0] x;
     logic [5:0] y;
 
-    assign row    = 2'(l >> s1_tile_w);
-    assign column = 4'(l) & ((4'd1 << s1_tile_w) - 4'd1);
+    always_ff @(posedge clk) begin
+      s1_tile_w_lane[3*l +: 3] <= tile_w_log2;
+    end
+
+    assign row    = 2'(l >> s1_tile_w_lane[3*l +: 3]);
+    assign column = 4'(l) & ((4'd1 << s1_tile_w_lane[3*l +: 3]) - 4'd1);
     assign x      = s1_x0 + 6'(column);
     assign y      = s1_y0 + 6'(row);
 
