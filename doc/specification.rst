@@ -844,16 +844,23 @@ media clock controller sits.
 
 The ``clk`` tree starts at the southwest corner. A trunk of placed buffers
 climbs from the clock pin to the middle row of the core and runs east to
-its centre, with a repeater at most every 160 um, and a balanced H-tree of
+its centre, with a repeater at most every 120 um, and a balanced H-tree of
 four levels reaches sixteen tap points, one at the centre of each sixteenth
-of the core. Every flip-flop is connected to the tap of its sixteenth, so
-that no leaf tree spans more than 106 x 53 um at the present outline, and
-the tree builder makes a balanced leaf tree for each tap. A tap with few
+of the core. Trunk and H-tree repeaters are BUFx12f and the tap buffers
+BUFx16f. Every flip-flop is connected to the tap of its sixteenth, so that
+no leaf tree spans more than 106 x 53 um at the present outline. The flow
+builds each leaf tree itself in two levels: the flip-flops of a tap are
+halved across their longer side until a group holds at most 32, a BUFx12f
+leaf buffer at the centre of each group drives it, and the leaf buffers are
+grouped the same way, at most 16 under a BUFx16f mid buffer on the tap. The
+tree builder, which put a root buffer and two levels above its leaf buffers
+(about 125 ps below a tap), builds only the ``pclk`` tree. A tap with few
 flip-flops gets a shallower leaf tree than a full one, so buffers are added
 at its root until the mean arrival of its flip-flops lies within half a
 buffer delay (about 7 ps) of the latest tap.
 
-The only clock gates are the 24 macro gates, one for each macro clock pin.
+The only clock gates are the 24 macro gates (ICGx8DC), one for each macro
+clock pin.
 Each is placed at the end of its macro pair's pin channel nearest the clock
 pin, and the gates of one channel share a leaf buffer that takes the clock
 from the tap, ahead of any balance buffers. The gates stay off the tap
@@ -914,6 +921,34 @@ slow corner. The table below sets it against the estimate.
 The wires take 0.40 to 0.55 ps a micron on the M5 estimate, against the
 0.28 ps of the estimate, so the tree misses the insertion limit by about
 95 ps on this outline. Its skew, 54 ps, is within the limit.
+
+The present tree was measured on the placement of 31eef7d (run 13, which
+repeated run 12), after its repair, in the same way. The table
+below gives the latest flip-flop's path.
+
+.. table:: Clock insertion of the present tree at SS
+
+   ==========================================  ============
+   Part                                        Measured
+   ==========================================  ============
+   Port and first buffer                       31 ps
+   Trunk, four buffers over about 245 um       116 ps
+   H-tree, four levels to the tap              137 ps
+   Balance, mid and leaf buffers, pin          108 ps
+   Latest flip-flop or macro clock pin         389.8 ps
+   Skew                                        31.4 ps
+   ==========================================  ============
+
+A buffered M5 line takes 0.44 to 0.46 ps a micron and the H-tree about
+0.6, so the taps are reached at 274 to 299 ps whichever buffer repeats
+them. Below the taps only about 65 ps would be left for a 350 ps tree, so
+the limit is missed by 40 ps on this outline. Trunk and H-tree routed on M6
+and M7, whose resistance is lower, would reach the taps at about 251 ps by
+the same estimate. The line-buffer clock pins lie at the far end of their
+channels and reach 81.5 ps of slew at the typical corner, over the 60 ps
+limit. With the banks mirrored so that the clock pins face the gates (the
+data pins still facing their channels) they arrive at 338 to 346 ps with
+29 ps of slew at SS.
 
 5.5 Power grid
 --------------

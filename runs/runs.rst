@@ -43,6 +43,8 @@ A dash marks a figure that the run did not reach.
                                           placement
    13    5c5c1a4 (RTL of run 12),        Detailed        -1,327       -2,563       --          --        --     31,863 cells, 43,084 placed
          ABC area script                  placement
+   14    31eef7d placement, tree          Clock tree      -890         -1,906       +7 tree     --        --     43,833 after the tree
+         of 5f49964                                       after tree   after tree
    ====  ===============================  ==============  ===========  ===========  ==========  ========  =====  =============================
 
 The records are ``01_first_synthesis.rst``, ``02_first_placement.rst``,
@@ -50,7 +52,7 @@ The records are ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``05_placement_8e61e8e.rst``, ``06_ci_dry_run.rst``,
 ``07_placement_f086732.rst``, ``08_placement_a745ae6.rst``,
 ``09_placement_8a328c0.rst``, ``10_clock_tree_ab0ae24.rst``,
-``11_global_route_8a328c0.rst``, ``12_ci_dry_run_84d0fff.rst`` and
-``13_abc_area_5c5c1a4.rst``. Run 3 is the
+``11_global_route_8a328c0.rst``, ``12_ci_dry_run_84d0fff.rst``,
+``13_abc_area_5c5c1a4.rst`` and ``14_clock_tree_31eef7d.rst``. Run 3 is the
 first in which every bench run passes (loop 8 cycles, 2.0 samples a cycle on
 dependent 4x4 chains) and mutants were drawn (21 of 30 and 16 of 20 caught).
