@@ -32,10 +32,13 @@ proc um {value} {
 # Targets
 # ------------------------------------------------------------------
 
-# Electrical repair adds a few points to the outline's 54% before the
-# tree and hold buffers come, so the placed figure may lie within 3.
+# The core is drawn for 54% of the synthesized cells. Timing-driven
+# placement keeps the cells it resizes and electrical repair adds
+# buffers, so the placed figure lies up to 6 points above the outline's
+# and never more than 3 below it.
 set utilization_target    54.0
-set utilization_tolerance 3.0
+set utilization_below     3.0
+set utilization_above     6.0
 set aspect_target         2.0
 set aspect_tolerance      0.01
 set halo_x                4.0
@@ -57,8 +60,8 @@ foreach inst [$block getInsts] {
 set core_area   [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $area / $core_area}]
 puts [format "utilization  %6.2f %%   (%.0f of %.0f um2)" $utilization $area $core_area]
-if {abs($utilization - $utilization_target) > $utilization_tolerance} {
-  fail [format "utilization %.2f%% is outside %.1f +/- %.1f%%" $utilization $utilization_target $utilization_tolerance]
+if {$utilization < $utilization_target - $utilization_below || $utilization > $utilization_target + $utilization_above} {
+  fail [format "utilization %.2f%% is outside %.1f%% -%.1f/+%.1f" $utilization $utilization_target $utilization_below $utilization_above]
 }
 
 foreach {name box} [list die $die core $core] {
