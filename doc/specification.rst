@@ -810,7 +810,10 @@ crosses from the intake to the output region outside the loop and is
 pipelined.
 
 Each mirrored pair turns its pins, which all lie on one long edge of the
-macro on M4, towards a shared channel of 8 um. Pairs abut back to back, and
+macro on M4, towards a shared channel of 8 um. The line-buffer banks are
+also turned upside down (R180 and MX), so that the clock pin at one end of
+the pin edge lies at the open end of the channel, beside its clock gate,
+and not against the core's top edge. Pairs abut back to back, and
 the macros keep a halo of 2 um for rows and straps. Taps and end caps are
 placed on every row, beside every macro and at most 25 um apart in a row,
 so every cell lies well within the 30 um to a tap that sign-off allows.
@@ -946,9 +949,10 @@ the limit is missed by 40 ps on this outline. Trunk and H-tree routed on M6
 and M7, whose resistance is lower, would reach the taps at about 251 ps by
 the same estimate. The line-buffer clock pins lie at the far end of their
 channels and reach 81.5 ps of slew at the typical corner, over the 60 ps
-limit. With the banks mirrored so that the clock pins face the gates (the
-data pins still facing their channels) they arrive at 338 to 346 ps with
-29 ps of slew at SS.
+limit. With the banks turned upside down, so that the clock pins lie at the
+gates (the data pins still facing their channels), they arrived at 338 to
+346 ps with 29 ps of slew at SS in a trial of the tree alone, and the flow
+now places them so.
 
 5.5 Power grid
 --------------

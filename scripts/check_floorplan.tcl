@@ -88,12 +88,12 @@ proc macros_of {master pattern} {
 
 # Pairs in x order: mirrored (pins east), channel, upright (pins west),
 # and the next pair abutting back to back
-proc check_pairs {group macros} {
+proc check_pairs {group macros {orientations {MY R0}}} {
   global channel
   set macros [lsort -integer -index 1 $macros]
   for {set index 0} {$index < [llength $macros]} {incr index} {
     set inst [lindex $macros $index 0]
-    set want [expr {$index % 2 ? "R0" : "MY"}]
+    set want [lindex $orientations [expr {$index % 2}]]
     if {[$inst getOrient] ne $want} {
       fail "$group macro [$inst getName] is [$inst getOrient], not $want"
     }
@@ -120,7 +120,7 @@ foreach bank $banks {
   set box [[lindex $bank 0] getBBox]
   if {$core_top - [um [$box yMax]] > 0.1} { fail "bank [[lindex $bank 0] getName] is not at the north edge" }
 }
-check_pairs "line-buffer" $banks
+check_pairs "line-buffer" $banks {R180 MX}
 
 # Edge stores: four in the south, west of the centre
 set stores [macros_of fakeregfile_64x64 *edge*]
