@@ -239,9 +239,10 @@ order into the transpose tile. A column-ordered tile can give its first
 row only once its last column has arrived, so its residuals must run ahead
 of the output. Every span of a block, the first included, is selected from
 the window's copy of the array, so the wide coarse shift starts at a
-register and its select comes from a register of the angle generator. This
-costs the loop one cycle. The filter works on the span only, with two raw
-samples on each side for its taps. The DC sum tree reads the copy in the
+register and its select comes from registers of the angle generator, eight
+copies of the coarse shift and four of the row shift, each driving one
+part of its shifter. This costs the loop one cycle. The filter works on
+the span only, with two raw samples on each side for its taps. The DC sum tree reads the copy in the
 cycle of the coarse window and works in three stages: sums of the edges in
 parts of eight samples, the plane differences and the corner samples for
 every block size, then the choice by block size, the DC total and the

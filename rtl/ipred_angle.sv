@@ -20,8 +20,9 @@ module ipred_angle
   output logic                  issue_final,
 
   // shift stage
-  output logic [8:0]            span_shift,
-  output logic [6:0]            row_shift,
+  output logic [8:0]               span_shift,
+  output logic [SPAN_COPIES*8-1:0] span_select,
+  output logic [ROW_COPIES*7-1:0]  row_shift,
   output logic signed [9:0]     issue_base,
   output logic                  issue_depth10,
   output logic [3:0]            s0_kind,
@@ -1957,11 +1958,22 @@ module ipred_angle
     assign crossed[r] = issue_main_v ? $signed(crossing[10:8]) : 3'sd0;
   end
 
+  // Each copy of the shifts drives one part of the window's shifters,
+  // which load a single register with about 1,700 selects.
+  logic                                span_high_q;
+  (* keep *) logic [SPAN_COPIES*8-1:0] span_select_q;
+  (* keep *) logic [ROW_COPIES*7-1:0]  row_shift_q;
+
+  assign span_shift  = {span_high_q, span_select_q[7:0]};
+  assign span_select = span_select_q;
+  assign row_shift   = row_shift_q;
+
   always_ff @(posedge clk) begin
     issue_base    <= issue_start;
     s0_crossed    <= crossed;
-    span_shift    <= issue_span;
-    row_shift     <= 7'(7'd122 - 7'(issue_y0));
+    span_high_q   <= issue_span[8];
+    span_select_q <= {SPAN_COPIES{issue_span[7:0]}};
+    row_shift_q   <= {ROW_COPIES{7'(7'd122 - 7'(issue_y0))}};
     s0_beat       <= take ? take_beat[0] : line3_q;
     s0_x0         <= issue_x0;
     s0_y0         <= issue_y0;

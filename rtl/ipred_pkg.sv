@@ -15,6 +15,10 @@ package ipred_pkg;
   localparam int REF_CORNER   = 128;
   localparam int SUM_BITS     = 12;
 
+  // Copies of the coarse and row shifts, each driving a part of its shifter
+  localparam int SPAN_COPIES  = 8;
+  localparam int ROW_COPIES   = 4;
+
   // ----------------------------------------------------------------
   // Descriptor kinds
   // ----------------------------------------------------------------

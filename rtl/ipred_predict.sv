@@ -38,8 +38,9 @@ module ipred_predict
   // ----------------------------------------------------------------
   logic                    take;
   logic                    issue_final;
-  logic [8:0]              span_shift;
-  logic [6:0]              row_shift;
+  logic [8:0]               span_shift;
+  logic [SPAN_COPIES*8-1:0] span_select;
+  logic [ROW_COPIES*7-1:0]  row_shift;
   logic signed [9:0]       issue_base;
   logic                    issue_depth10;
   logic [3:0]              s0_kind;
@@ -97,6 +98,7 @@ module ipred_predict
     .take               (take),
     .issue_final        (issue_final),
     .span_shift         (span_shift),
+    .span_select        (span_select),
     .row_shift          (row_shift),
     .issue_base         (issue_base),
     .issue_depth10      (issue_depth10),
@@ -165,7 +167,7 @@ module ipred_predict
     .take       (take),
     .ref_array  (ref_array),
     .array_q    (array_q),
-    .span_shift (span_shift),
+    .span_shift (span_select),
     .row_shift  (row_shift),
     .raw_span_q (raw_span),
     .raw_rows_q (raw_rows),

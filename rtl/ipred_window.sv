@@ -17,8 +17,8 @@ module ipred_window
   input  logic                                take,
   input  logic [REF_SAMPLES*SAMPLE_BITS-1:0]  ref_array,
   output logic [REF_SAMPLES*SAMPLE_BITS-1:0]  array_q,
-  input  logic [8:0]                          span_shift,
-  input  logic [6:0]                          row_shift,
+  input  logic [SPAN_COPIES*8-1:0]            span_shift,
+  input  logic [ROW_COPIES*7-1:0]             row_shift,
   output logic [RAW_SPAN*SAMPLE_BITS-1:0]     raw_span_q,
   output logic [ROW_SPAN*SAMPLE_BITS-1:0]     raw_rows_q,
 
@@ -81,12 +81,14 @@ module ipred_window
     end
 
     for (genvar k = 0; k < WIDE; k++) begin : g_entry
+      localparam int COPY = k * SPAN_COPIES / span_reach(s);
+
       if (k >= span_reach(s)) begin : g_unused
         assign node[k] = '0;
       end else if (k + (1 << s) >= WIDE) begin : g_end
-        assign node[k] = span_shift[s] ? '0 : above[k];
+        assign node[k] = span_shift[COPY*8 + s] ? '0 : above[k];
       end else begin : g_mux
-        assign node[k] = span_shift[s] ? above[k + (1 << s)] : above[k];
+        assign node[k] = span_shift[COPY*8 + s] ? above[k + (1 << s)] : above[k];
       end
     end
   end
@@ -119,12 +121,14 @@ module ipred_window
     end
 
     for (genvar k = 0; k < LEFT; k++) begin : g_entry
+      localparam int COPY = k * ROW_COPIES / row_reach(s);
+
       if (k >= row_reach(s)) begin : g_unused
         assign node[k] = '0;
       end else if (k + (1 << s) >= LEFT) begin : g_end
-        assign node[k] = row_shift[s] ? '0 : above[k];
+        assign node[k] = row_shift[COPY*7 + s] ? '0 : above[k];
       end else begin : g_mux
-        assign node[k] = row_shift[s] ? above[k + (1 << s)] : above[k];
+        assign node[k] = row_shift[COPY*7 + s] ? above[k + (1 << s)] : above[k];
       end
     end
   end
