@@ -42,6 +42,13 @@ proc place_pairs {names x y width {orientations {MY R0}}} {
     place_macro -macro_name $mirrored -location [list $x $y] -orientation $mirrored_orientation
     place_macro -macro_name $upright  -location [list [expr {$x + $width + $channel}] $y] -orientation $upright_orientation
     set x [expr {$x + 2 * $width + $channel}]
+
+    # The channel holds no rows, and a cell that global placement puts
+    # deep inside it lies further from a row than legalization reaches.
+    set block [ord::get_db_block]
+    set left  [[$block findInst $mirrored] getBBox]
+    set right [[$block findInst $upright] getBBox]
+    odb::dbBlockage_create $block [$left xMax] [$left yMin] [$right xMin] [$left yMax]
   }
 }
 
