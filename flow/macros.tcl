@@ -36,8 +36,12 @@ proc macros_of {master pattern} {
 }
 
 proc place_pairs {names x y width {orientations {MY R0}}} {
-  global channel
+  global channel dbu
   lassign $orientations mirrored_orientation upright_orientation
+
+  # A start between two database units rounded apart, and macros of one
+  # band came to overlap by one unit
+  set x [expr {round($x * $dbu) / double($dbu)}]
   foreach {mirrored upright} $names {
     place_macro -macro_name $mirrored -location [list $x $y] -orientation $mirrored_orientation
     place_macro -macro_name $upright  -location [list [expr {$x + $width + $channel}] $y] -orientation $upright_orientation
