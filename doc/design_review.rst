@@ -48,21 +48,21 @@ coverage.
         64, but two taps over a projected                 (sections 3.3, 3.5)
         reference give 0
    R6   Two register-file clock pins joined to  High      Macro clock pins are sinks from the     The project's insertion and skew script   Failing. Skew
-        a leaf after tree synthesis raise it              start with a leaf buffer per pair,      on the first tree and on the routed       54.2 ps, but
+        a leaf after tree synthesis raise it              start with a leaf buffer per pair,      on the first tree and on the routed       55.5 ps, but
         from 43 to 72 ps and its slew past 60             every gated net balanced through its    database, and the sign-off clocks check   insertion
-        ps, gated branches are left                       gate, SLVT trunk (section 5.4)                                                    444.8 ps
+        ps, gated branches are left                       gate, SLVT trunk (section 5.4)                                                    410.0 ps
         unbalanced, and an LVT trunk takes 340                                                                                              against 350
-        ps before derating                                                                                                                  (run 10)
-   R7   A cell estimate of 5,400 um2 leaves     Medium    Planned size corrected to the first     Count of section 5.1, then run 1 (first   Failing. Run 9
-        under 0.06 um2 for every cell beyond              synthesis, outline derived from its     synthesis) and run 2 (first placement)    275,701 cells,
-        the loop's registers and selects, and             cell area, regions without overlap, 8   of the run records                        5.6 times the
-        the regions overlap                               um pin channels, padding counted, a                                               plan; size
-                                                          count by unit kept as the measure of                                              check 251,700
-                                                          the rebuild (sections 5.1, 5.2, 5.6)                                              against its
+        ps before derating                                                                                                                  (run 16)
+   R7   A cell estimate of 5,400 um2 leaves     Medium    Planned size corrected to the first     Count of section 5.1, then run 1 (first   Failing. Run
+        under 0.06 um2 for every cell beyond              synthesis, outline derived from its     synthesis) and run 2 (first placement)    17: 314,284
+        the loop's registers and selects, and             cell area, regions without overlap, 8   of the run records                        cells, 6.4
+        the regions overlap                               um pin channels, padding counted, a                                               times the
+                                                          count by unit kept as the measure of                                              plan; size
+                                                          the rebuild (sections 5.1, 5.2, 5.6)                                              check 285,110
+                                                                                                                                            against its
                                                                                                                                             bar of
-                                                                                                                                            147,000.
-                                                                                                                                            Placed 56% on
-                                                                                                                                            394.2 x 197.1
+                                                                                                                                            147,000,
+                                                                                                                                            placed 55.9%
    R8   Liberty gives 2.7 mW for each           Medium    Macro clocks gated by their access      Power and ir checks of the full sign-off  Not yet run
         ``fakeram_256x64`` and 5.5 mW for each            enables, the stated figures added on    run, and the power figures of the hand-
         ``fakeregfile_64x64`` with free                   top of Liberty as stated in the hand-   off note
@@ -138,7 +138,7 @@ all fifteen bench items pass, and that of R17 from the sign-off bench run
 with the new pictures on the RTL of commit 83b6090, where all fifteen pass
 as well.
 The states of R6 and R7 come from the run records, and R7's size
-figure from the sign-off size check on the netlist of run 9.
+figure from the sign-off size check on the netlist of run 17.
 
 2 Budgets recomputed
 ====================

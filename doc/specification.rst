@@ -756,6 +756,14 @@ position, and the DC tree sums 128 samples and both plane gradients in
 parallel. Reaching the bar needs these functions shared over beats or
 positions, and such a change has not been made or tried.
 
+The timing work of run 15 took the count to 314,284 cells with 26,616
+flip-flops at commit 97882e8, or 285,110 cells by the size check. Flat
+synthesis merges registers with equal inputs, so the copies made to split a
+fanout carry the keep attribute, and a hook of the synthesis step keeps
+their flip-flops. Adders on paths where the mapper would build ripple
+chains are written as prefix adders whose levels are kept. Both cost area,
+about 14% of the cells between runs 13 and 15.
+
 With cell area A (scan flip-flops counted) and the 7,490 um2 of macros, the
 core at 54% is (A + 7,490) / 0.54, and at 2:1 its height is the square root
 of half that area, rounded up to whole rows. For the first synthesis the

@@ -41,10 +41,18 @@ A dash marks a figure that the run did not reach.
          of 84d0fff                                       after route  after route  -11 route
    12    84d0fff, clean clone             Detailed        -932         -1,734       --          --        --     32,143 cells, 43,278 placed
                                           placement
-   13    5c5c1a4 (RTL of run 12),        Detailed        -1,327       -2,563       --          --        --     31,863 cells, 43,084 placed
+   13    5c5c1a4 (RTL of run 12),         Detailed        -1,327       -2,563       --          --        --     31,863 cells, 43,084 placed
          ABC area script                  placement
    14    31eef7d placement, tree          Clock tree      -890         -1,906       +7 tree     --        --     43,833 after the tree
          of 5f49964                                       after tree   after tree
+   15    9ee731e, plain stages            Detailed        -789         -1,164       --          --        --     34,786 cells, 46,228 placed
+                                          placement
+   15    0349868, stages of 8873de3       Detailed        -230         -188         --          --        --     37,073 cells, 48,571 placed
+                                          placement
+   16    as run 15 (0349868), stages      Global route    -252         -325         +7 tree     0         --     49,206 after the tree
+         of 8873de3                                       after route  after route  +3 route
+   17    97882e8, CI on a fresh clone     Detailed        -370         -141         --          --        --     37,704 cells, 48,930 placed
+                                          placement
    ====  ===============================  ==============  ===========  ===========  ==========  ========  =====  =============================
 
 The records are ``01_first_synthesis.rst``, ``02_first_placement.rst``,
@@ -53,6 +61,8 @@ The records are ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``07_placement_f086732.rst``, ``08_placement_a745ae6.rst``,
 ``09_placement_8a328c0.rst``, ``10_clock_tree_ab0ae24.rst``,
 ``11_global_route_8a328c0.rst``, ``12_ci_dry_run_84d0fff.rst``,
-``13_abc_area_5c5c1a4.rst`` and ``14_clock_tree_31eef7d.rst``. Run 3 is the
+``13_abc_area_5c5c1a4.rst``, ``14_clock_tree_31eef7d.rst``,
+``15_placement_0349868.rst``, ``16_global_route_0349868.rst`` and
+``17_ci_dry_run_97882e8.rst``. Run 3 is the
 first in which every bench run passes (loop 8 cycles, 2.0 samples a cycle on
 dependent 4x4 chains) and mutants were drawn (21 of 30 and 16 of 20 caught).
