@@ -827,6 +827,15 @@ the macros keep a halo of 2 um for rows and straps. Taps and end caps are
 placed on every row, beside every macro and at most 25 um apart in a row,
 so every cell lies well within the 30 um to a tap that sign-off allows.
 
+The channels hold no rows, so each carries a placement blockage over the
+height of its macros. Without it, timing-driven global placement, which
+raises its own density target to make room for the cells it resizes, left
+flip-flops deep inside a bank channel, further from a row than the
+legalizer reaches. Global placement is timing-driven because it took the
+placed worst slack of one netlist from -932 to -410 ps (run 14). It keeps
+the cells that it resizes, so the placed utilization lies a few points
+above the outline's 54% (55.9% in run 17).
+
 5.3 Pins
 --------
 
