@@ -1520,8 +1520,8 @@ module ipred_tb;
   // Each intra block here reads neighbours whose values the bench wrote
   // as pass-through blocks, in modes that copy or substitute them, so
   // the expected output follows from the specification alone.
-  int crafted_samples [3][32][2048];
-  bit crafted_intra [3][32][2048];
+  int crafted_samples [3][64][2048];
+  bit crafted_intra [3][64][2048];
   int crafted_block [16][16];
   int crafted_picture_resid;
 
@@ -1586,6 +1586,20 @@ module ipred_tb;
       end
     end
     add_crafted_beats(width, height, 1'b1);
+  endtask
+
+  // Pass-through 16x16 block of one value, one sample excepted
+  task automatic add_flat_pass(input int plane, input int sb_left, input int sb_top, input int x4, input int y4,
+                               input int value, input int row, input int column, input int other);
+    add_desc(block_word(KIND_PASS, plane, 4, 4, x4, y4, 0, 1'b1, 1'b0));
+    for (int r = 0; r < 16; r++) begin
+      for (int c = 0; c < 16; c++) begin
+        crafted_block[r][c] = (r == row && c == column) ? other : value;
+        crafted_samples[plane][sb_top + 4 * y4 + r][sb_left + 4 * x4 + c] = crafted_block[r][c];
+        crafted_intra[plane][sb_top + 4 * y4 + r][sb_left + 4 * x4 + c] = 1'b1;
+      end
+    end
+    add_crafted_beats(16, 16, 1'b1);
   endtask
 
   // Intra block without residual, its prediction in crafted_block
@@ -1675,6 +1689,7 @@ module ipred_tb;
   localparam int STEP_COPY  = 4;
   localparam int STEP_FILL  = 5;
   localparam int STEP_HEVC  = 6;
+  localparam int STEP_FLAT  = 7;
 
   int          step_count;
   int          step_kind [1024];
@@ -1767,6 +1782,38 @@ module ipred_tb;
     plan(STEP_HEVC, 0, 4, 32, 0, 4, 4, 26, 0, 1, 0, 0, 1);
     plan(STEP_END, 0);
 
+    // AVS2 32x32 plane over nearly flat references, on request
+    // Left sample 25 is 516 and every other reference 512, so the vertical
+    // gradient is 40 and c = (40 * 32 * 11 + 2^14) >> 15 = 0, which leaves
+    // the block flat at 512. A gradient of 50 would give c = 1 and a last
+    // row of 513. The design gives a ramp on both pictures, so they stay
+    // out of the default run and are listed as a miss.
+    if ($test$plusargs("avs2_plane_probe")) begin
+      plan(STEP_START, picture_word(4, 1'b1, 1, 64, 64));
+      plan(STEP_WORD, superblock_word(0, 0));
+      plan(STEP_FLAT, 0, 0, 0, 4, 4, 512, 0, 0, 512);
+      plan(STEP_WORD, superblock_word(1, 0));
+      plan(STEP_FLAT, 0, 32, 0, 0, 4, 512, 0, 0, 512);
+      plan(STEP_FLAT, 0, 32, 0, 4, 4, 512, 0, 0, 512);
+      plan(STEP_WORD, superblock_word(0, 1));
+      plan(STEP_FLAT, 0, 0, 32, 4, 0, 512, 0, 0, 512);
+      plan(STEP_FLAT, 0, 0, 32, 4, 4, 512, 9, 15, 516);
+      plan(STEP_WORD, superblock_word(1, 1));
+      word = intra_word(0, 5, 5, 0, 0, 1, 1'b1, 1'b1);
+      word[27] = 1'b1;
+      plan(STEP_FILL, word, 512);
+      plan(STEP_END, 0);
+
+      // Left column alone
+      plan(STEP_START, picture_word(4, 1'b1, 1, 64, 32));
+      plan(STEP_WORD, superblock_word(0, 0));
+      plan(STEP_FLAT, 0, 0, 0, 4, 0, 512, 0, 0, 512);
+      plan(STEP_FLAT, 0, 0, 0, 4, 4, 512, 9, 15, 516);
+      plan(STEP_WORD, superblock_word(1, 0));
+      plan(STEP_FILL, intra_word(0, 5, 5, 0, 0, 1, 1'b1, 1'b0), 512);
+      plan(STEP_END, 0);
+    end
+
     // Build
     for (int i = 0; i < step_count; i++) begin
       a = step_arg[i];
@@ -1775,6 +1822,7 @@ module ipred_tb;
         STEP_START: start_crafted_picture(step_word[i]);
         STEP_END:   end_crafted_picture();
         STEP_PASS:  add_crafted_pass(a[0], a[1], a[2], a[3], a[4], a[5], a[6], 1'(a[7]), state);
+        STEP_FLAT:  add_flat_pass(a[0], a[1], a[2], a[3], a[4], a[5], a[6], a[7], a[8]);
         STEP_HEVC:  add_hevc_chroma(a[0], a[1], a[2], a[3], a[4], a[5], 1'(a[6]), 1'(a[7]), a[8], a[9],
                                     1'(a[10]));
         default: begin
