@@ -113,6 +113,12 @@ coverage.
         ramp values replace the [1 2 1]                   flatness test alone (section 3.7)       ramp values change each block, in         parent
         values of top[n] and left[n], and                                                         test=hevc
         the block comes out low
+   R18  AVS2 32x32 plane block whose only       High      None yet. Found by a probe for a        The two AVS2 probe pictures of the        Failing, 11
+        non-flat reference is left sample 25              surviving mutant; the cause, in the     bench, run with +avs2_plane_probe         BENCH FAIL
+        (516 among 512): the model predicts               design or in the model, is not traced   (testbench section 5)                     lines with
+        flat 512, the design gives rows of                                                                                                  test=apb on
+        212, 215, 218 and on, as if the above                                                                                               the RTL of
+        row and corner were zero                                                                                                            97882e8
    ===  ======================================  ========  ======================================  ========================================  ==============
 
 Findings R11 to R16 come from a second review of the plan, which worked six
@@ -120,6 +126,11 @@ further cases through it. Each held for the plan as first written, and the
 design already met each one when its test was added. Each test was seen to
 fail once on a model of the fault, in a copy of the RTL for R11 and in the
 expected outputs for the others.
+
+Finding R18 did not come from a review either. A directed picture for a
+surviving mutant of the DC tree's left differences failed on the design
+itself, so its two pictures are kept out of the default runs and listed
+here and in the testbench's own list of misses until the cause is found.
 
 Finding R17 did not come from a review of the plan. It was found in the
 design during closure work, by a probe picture outside the testbench, and
