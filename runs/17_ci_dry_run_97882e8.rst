@@ -53,3 +53,20 @@ is 140 ps lower and the TNS 47 ns better; the two netlists differ by the
 shift copies and the lane and angle changes, and the span filter's row
 path had been -202.6 ps there, so part of the difference is the placement's
 own spread.
+
+The clock-tree and global-route stages then ran on the same placement in
+the same clone (four threads, 19 minutes for both)::
+
+   [INFO RSZ-0032] Inserted 2805 hold buffers.
+   worst slack max -257.59
+   worst slack min 4.03
+   check_clock_tree: insertion 412.0 ps, skew 56.3 ps, fail
+   Total         13380547       4330227           32.36%             0 /  0 /  0
+   worst slack max -275.55
+   tns max -240433.52
+   worst slack min 2.69
+
+The setup repair of the tree stage took the worst slack from -370 to -258 ps,
+the global route converged without overflow, and the insertion of 412.0 ps
+(latest sink a register-file flip-flop, earliest the turned bank 0 at
+355.7 ps) stays 62 ps over the limit.

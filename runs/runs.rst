@@ -53,6 +53,8 @@ A dash marks a figure that the run did not reach.
          of 8873de3                                       after route  after route  +3 route
    17    97882e8, CI on a fresh clone     Detailed        -370         -141         --          --        --     37,704 cells, 48,930 placed
                                           placement
+   17    97882e8, tree and global route   Global route    -276         -240         +4 tree     0         --     --
+         on the run 17 placement                          after route  after route  +3 route
    ====  ===============================  ==============  ===========  ===========  ==========  ========  =====  =============================
 
 The records are ``01_first_synthesis.rst``, ``02_first_placement.rst``,
