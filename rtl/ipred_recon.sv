@@ -257,6 +257,7 @@ module ipred_recon
   // the writes without a read select.
   logic [1:0] queue_count;
   logic [1:0] queue_count_next;
+  logic [1:0] queue_claimed;
   logic       resid_take;
   logic       queue_pop;
   beat_t      queue_head;
@@ -267,13 +268,19 @@ module ipred_recon
   assign resid_take       = resid_valid && resid_ready_q;
   assign queue_count_next = queue_count + 2'(resid_take) - 2'(queue_pop);
 
+  // The ready counts every ready cycle as a taken beat, so that
+  // resid_valid, which arrives late from the west edge, reaches only the
+  // count and not the ready register beside the port. A cycle without a
+  // beat can thus hold the ready low for one cycle while the head waits.
+  assign queue_claimed = queue_count + 2'(resid_ready_q) - 2'(queue_pop);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_count   <= '0;
       resid_ready_q <= 1'b0;
     end else begin
       queue_count   <= queue_count_next;
-      resid_ready_q <= queue_count_next < 2'(QUEUE_DEPTH);
+      resid_ready_q <= queue_claimed < 2'(QUEUE_DEPTH);
     end
   end
 
