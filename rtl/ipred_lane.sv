@@ -30,7 +30,6 @@ module ipred_lane (
   input  logic signed [9:0]  weight3,
   input  logic signed [19:0] extra,
   input  logic [24:0]        beat_constant,
-  input  logic [24:0]        rounding,
   input  logic [3:0]         right_shift,
   input  logic               depth10,
 
@@ -170,7 +169,7 @@ module ipred_lane (
   // Every weighted sum lies below 2^22 in magnitude (256 x 8190 for
   // smooth at most), so the rows are kept to 25 bits.
   localparam int WIDTH  = 25;
-  localparam int ROWS   = 35;
+  localparam int ROWS   = 31;
   localparam int LEVELS = 8;
 
   function automatic int rows_after(int level);
@@ -187,22 +186,23 @@ module ipred_lane (
 
   // The negated rows are kept as narrow as their operands. The ones above
   // and below them, the offsets of both products and of the extra term
-  // come with the rounding row.
+  // come with the beat constant. The top partial row of each weight is
+  // merged with its offset row, so that it takes the operand once when
+  // the weight is negative.
   assign base_row = base_wide_q ? WIDTH'(base_q) << 6 : WIDTH'(base_q) << 5;
 
   assign row[0]  = base_used ? base_row : '0;
   assign row[1]  = beat_constant;
-  assign row[20] = WIDTH'({~first_a}) << 8;
-  assign row[21] = WIDTH'(first_b) << 8;
-  assign row[31] = WIDTH'({~second_m}) << 8;
-  assign row[32] = WIDTH'({~second_g}) << 14;
-  assign row[33] = WIDTH'({~extra[19], extra[18:0]});
-  assign row[34] = rounding;
+  assign row[10] = WIDTH'({~(first_a & {15{!first_g[8]}})}) << 8;
+  assign row[19] = WIDTH'(first_b & {15{!first_g[8]}}) << 8;
+  assign row[28] = WIDTH'({~(second_m & {15{!second_g[8]}})}) << 8;
+  assign row[29] = WIDTH'({~second_g}) << 14;
+  assign row[30] = WIDTH'({~extra[19], extra[18:0]});
 
-  for (genvar j = 0; j < 9; j++) begin : g_partial
+  for (genvar j = 0; j < 8; j++) begin : g_partial
     assign row[2 + j]  = first_g[j] ? WIDTH'(first_a) << j : '0;
     assign row[11 + j] = WIDTH'({~(first_b & {15{first_g[j]}})}) << j;
-    assign row[22 + j] = second_g[j] ? WIDTH'(second_m) << j : '0;
+    assign row[20 + j] = second_g[j] ? WIDTH'(second_m) << j : '0;
   end
 
   for (genvar level = 0; level <= LEVELS; level++) begin : g_level

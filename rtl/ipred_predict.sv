@@ -388,7 +388,7 @@ module ipred_predict
 
   // The rounding of the last stage follows the angle generator's shift of
   // each kind. It is decoded here as well, so that the products stage
-  // takes its rounding row from a register.
+  // takes the rounding with the beat constant from a register.
   logic       round;
   logic [3:0] right_shift;
 
@@ -455,10 +455,10 @@ module ipred_predict
   assign second_common_value = common_value(second_common_q, corner, bottom_left, top_right);
 
   // The lanes keep their negated rows narrow and their products unsigned.
-  // The ones and offsets that this leaves out come with the rounding.
+  // The ones and offsets that this leaves out come with the beat constant.
   localparam logic [24:0] OFFSET_M     = (25'd1 << 8) - (25'd1 << 23);
   localparam logic [24:0] OFFSET_G     = (25'd1 << 14) - (25'd1 << 23);
-  localparam logic [24:0] OFFSET_B     = -(25'h7FFF * 25'h1FF);
+  localparam logic [24:0] OFFSET_B     = -(25'h7FFF * 25'h0FF);
   localparam logic [24:0] OFFSET_EXTRA = -(25'd1 << 19);
   localparam logic [24:0] OFFSETS      = OFFSET_M + OFFSET_M + OFFSET_G + OFFSET_B + (25'd1 << 22) + OFFSET_EXTRA;
 
@@ -468,9 +468,10 @@ module ipred_predict
                        + (corner_top_right_q ? 25'(top_right) : 25'd0)) << corner_shift_q;
 
   // ----------------------------------------------------------------
-  // Products stage: beat constants
+  // Products stage: beat constant
   // ----------------------------------------------------------------
-  // a table of constants, so that the offsets cost no adder
+  // The rounding and the offsets come from a table and are added to the
+  // corner terms here, so that the lanes take them in one row.
   logic [24:0] rounding_table [32];
 
   for (genvar r = 0; r < 32; r++) begin : g_rounding
@@ -480,17 +481,18 @@ module ipred_predict
   end
 
   logic [24:0] beat_constant_q;
-  logic [24:0] rounding_q;
 
   always_ff @(posedge clk) begin
-    beat_constant_q <= corner_terms;
-    rounding_q      <= rounding_table[{round_q, right_shift_q}];
+    beat_constant_q <= corner_terms + rounding_table[{round_q, right_shift_q}];
   end
 
 `ifndef SYNTHESIS
   // the rounding decoded here matches the angle generator's shift
+  logic [4:0] rounding_index_q;
+
   always_ff @(posedge clk) begin
-    if (rst_n && s3_valid && rounding_q != rounding_table[{s3_round, s3_right_shift}]) begin
+    rounding_index_q <= {round_q, right_shift_q};
+    if (rst_n && s3_valid && rounding_table[rounding_index_q] != rounding_table[{s3_round, s3_right_shift}]) begin
       $error("rounding of kind with shift %0d and round %0d differs from the angle generator", s3_right_shift, s3_round);
     end
   end
@@ -587,7 +589,6 @@ module ipred_predict
       .weight3       ($signed(s3_weight3[l*10 +: 10])),
       .extra         (extra),
       .beat_constant (beat_constant_q),
-      .rounding      (rounding_q),
       .first_mode    (first_mode),
       .second_mode   (second_mode),
       .base_wide     (base_wide),
