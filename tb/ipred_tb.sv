@@ -1522,7 +1522,7 @@ module ipred_tb;
   // the expected output follows from the specification alone.
   int crafted_samples [3][64][2048];
   bit crafted_intra [3][64][2048];
-  int crafted_block [16][16];
+  int crafted_block [32][32];
   int crafted_picture_resid;
 
   function automatic logic [63:0] intra_word(input int plane, input int log2_w, input int log2_h, input int x4,
@@ -1534,31 +1534,42 @@ module ipred_tb;
     return word;
   endfunction
 
-  // Beats of one block from crafted_block, raster order, at most 16 wide
+  // Beats of one block from crafted_block, in tiles of at most 16x16
   task automatic add_crafted_beats(input int width, input int height, input bit with_resid);
+    int           tile_width;
+    int           tile_height;
     int           per_beat;
     int           beats;
+    int           count;
     int           row;
     int           column;
     logic [191:0] resid;
     logic [159:0] recon;
 
-    per_beat = 16 / width;
-    beats = width * height / 16;
-    for (int b = 0; b < beats; b++) begin
-      for (int s = 0; s < 16; s++) begin
-        row = b * per_beat + s / width;
-        column = s % width;
-        resid[12*s +: 12] = 12'(crafted_block[row][column]);
-        recon[10*s +: 10] = 10'(crafted_block[row][column]);
+    tile_width = width > 16 ? 16 : width;
+    tile_height = height > 16 ? 16 : height;
+    per_beat = 16 / tile_width;
+    beats = tile_width * tile_height / 16;
+    count = 0;
+    for (int ty = 0; ty < height; ty += tile_height) begin
+      for (int tx = 0; tx < width; tx += tile_width) begin
+        for (int b = 0; b < beats; b++) begin
+          for (int s = 0; s < 16; s++) begin
+            row = ty + b * per_beat + s / tile_width;
+            column = tx + s % tile_width;
+            resid[12*s +: 12] = 12'(crafted_block[row][column]);
+            recon[10*s +: 10] = 10'(crafted_block[row][column]);
+          end
+          count = count + 1;
+          if (with_resid) begin
+            resid_beats[crafted_resid + 1] = resid;
+            crafted_resid = crafted_resid + 1;
+            crafted_picture_resid = crafted_picture_resid + 1;
+          end
+          recon_beats[crafted_recon + 1] = {count == width * height / 16, recon};
+          crafted_recon = crafted_recon + 1;
+        end
       end
-      if (with_resid) begin
-        resid_beats[crafted_resid + 1] = resid;
-        crafted_resid = crafted_resid + 1;
-        crafted_picture_resid = crafted_picture_resid + 1;
-      end
-      recon_beats[crafted_recon + 1] = {b == beats - 1, recon};
-      crafted_recon = crafted_recon + 1;
     end
     resid_beats[0] = 192'(crafted_resid);
     recon_beats[0] = 161'(crafted_recon);
@@ -1680,6 +1691,75 @@ module ipred_tb;
     add_crafted_intra(word);
   endtask
 
+  // HEVC luma diagonal (34) over smoothed references. Each sample copies
+  // the smoothed above sample at column r + c + 1, so the above-right
+  // reaches every row.
+  task automatic add_hevc_diagonal(input int log2_size, input int sb_left, input int sb_top, input int x4,
+                                   input int y4, input bit left, input bit above, input int ar_units);
+    logic [63:0] word;
+    int          size;
+    int          x0;
+    int          y0;
+    int          x;
+    int          y;
+    int          count;
+    int          first;
+    int          reference [129];
+    int          smoothed [129];
+    bit          available [129];
+
+    size = 1 << log2_size;
+    x0 = sb_left + 4 * x4;
+    y0 = sb_top + 4 * y4;
+    count = 4 * size + 1;
+
+    // Scan from the bottom of the left column, no below-left or corner
+    for (int i = 0; i < count; i++) begin
+      if (i < 2 * size) begin
+        x = x0 - 1;
+        y = y0 + 2 * size - 1 - i;
+        available[i] = left && (y - y0 < size);
+      end else if (i == 2 * size) begin
+        x = x0 - 1;
+        y = y0 - 1;
+        available[i] = 1'b0;
+      end else begin
+        x = x0 + i - 2 * size - 1;
+        y = y0 - 1;
+        available[i] = (x - x0 < size) ? above : (x - x0 - size < 4 * ar_units);
+      end
+      if (available[i])
+        reference[i] = crafted_samples[0][y][x];
+    end
+
+    // Substitution
+    first = -1;
+    for (int i = count - 1; i >= 0; i--)
+      if (available[i])
+        first = i;
+    for (int i = 0; i < count; i++) begin
+      if (first < 0)
+        reference[i] = 512;
+      else if (!available[i])
+        reference[i] = (i == 0) ? reference[first] : reference[i - 1];
+    end
+
+    // [1 2 1] smoothing, the two ends kept
+    for (int i = 0; i < count; i++) begin
+      if (i == 0 || i == count - 1 || size < 8)
+        smoothed[i] = reference[i];
+      else
+        smoothed[i] = (reference[i - 1] + 2 * reference[i] + reference[i + 1] + 2) >> 2;
+    end
+
+    for (int r = 0; r < size; r++)
+      for (int c = 0; c < size; c++)
+        crafted_block[r][c] = smoothed[2 * size + 2 + r + c];
+    word = intra_word(0, log2_size, log2_size, x4, y4, 34, left, above);
+    word[26:22] = 5'(ar_units);
+    add_crafted_intra(word);
+  endtask
+
   // Steps of the crafted pictures. Verilator inlines every task call, so
   // the pictures are planned as a list and built from one call site each.
   localparam int STEP_WORD  = 0;
@@ -1690,6 +1770,7 @@ module ipred_tb;
   localparam int STEP_FILL  = 5;
   localparam int STEP_HEVC  = 6;
   localparam int STEP_FLAT  = 7;
+  localparam int STEP_DIAG  = 8;
 
   int          step_count;
   int          step_kind [1024];
@@ -1782,6 +1863,22 @@ module ipred_tb;
     plan(STEP_HEVC, 0, 4, 32, 0, 4, 4, 26, 0, 1, 0, 0, 1);
     plan(STEP_END, 0);
 
+    // HEVC luma diagonal below a split right edge
+    // The 40-sample width splits the upper right quadrant down to 8x8 and
+    // 4x4 blocks. The last of them, at (36, 28), is unit 9 of the 32x32
+    // block below and left of it, the only unit of that block which it
+    // covers, and it is still in flight when that block is planned.
+    plan(STEP_START, picture_word(1, 1'b1, 2, 40, 64));
+    plan(STEP_WORD, superblock_word(0, 0));
+    for (int q = 0; q < 4; q++)
+      plan(STEP_PASS, 0, 0, 4, 4, 0, 0, 4 * (q % 2), 4 * (q / 2), 1);
+    for (int y4 = 0; y4 < 6; y4 += 2)
+      plan(STEP_PASS, 0, 0, 3, 3, 0, 0, 8, y4, 1);
+    for (int u = 0; u < 4; u++)
+      plan(STEP_PASS, 0, 0, 2, 2, 0, 0, 8 + u % 2, 6 + u / 2, 1);
+    plan(STEP_DIAG, 0, 5, 0, 0, 0, 8, 0, 1, 2);
+    plan(STEP_END, 0);
+
     // AVS2 32x32 plane over nearly flat references, on request
     // Left sample 25 is 516 and every other reference 512, so the vertical
     // gradient is 40 and c = (40 * 32 * 11 + 2^14) >> 15 = 0, which leaves
@@ -1823,6 +1920,7 @@ module ipred_tb;
         STEP_END:   end_crafted_picture();
         STEP_PASS:  add_crafted_pass(a[0], a[1], a[2], a[3], a[4], a[5], a[6], 1'(a[7]), state);
         STEP_FLAT:  add_flat_pass(a[0], a[1], a[2], a[3], a[4], a[5], a[6], a[7], a[8]);
+        STEP_DIAG:  add_hevc_diagonal(a[0], a[1], a[2], a[3], a[4], 1'(a[5]), 1'(a[6]), a[7]);
         STEP_HEVC:  add_hevc_chroma(a[0], a[1], a[2], a[3], a[4], a[5], 1'(a[6]), 1'(a[7]), a[8], a[9],
                                     1'(a[10]));
         default: begin
