@@ -1075,21 +1075,22 @@ module ipred_angle
     place = q;
   endfunction
 
-  // Side step of HEVC vertical modes for the samples crossed. A negative
-  // angle crosses at most four samples in a beat; a positive one has no
-  // inverse angle, so other counts give zero either way.
-  function automatic logic signed [20:0] side_shift(
-    input logic signed [3:0]  crossed,
+  // Side step of HEVC vertical modes for the samples crossed, picked
+  // one-hot. A negative angle crosses at most four samples in a beat; a
+  // positive one has no inverse angle, so other counts give zero either way.
+  function automatic logic [3:0] side_select(input logic [3:0] crossed);
+    side_select = {crossed == 4'b1100, crossed == 4'b1101, crossed == 4'b1110, crossed == 4'b1111};
+  endfunction
+
+  function automatic logic signed [20:0] side_pick(
+    input logic [3:0]         crossed,
     input logic signed [20:0] minus_inverse,
     input logic signed [20:0] minus_inverse3
   );
-    case (crossed)
-      -4'sd1:  side_shift = minus_inverse;
-      -4'sd2:  side_shift = minus_inverse <<< 1;
-      -4'sd3:  side_shift = minus_inverse3;
-      -4'sd4:  side_shift = minus_inverse <<< 2;
-      default: side_shift = 21'sd0;
-    endcase
+    side_pick = ({21{crossed[0]}} & minus_inverse)
+              | ({21{crossed[1]}} & (minus_inverse <<< 1))
+              | ({21{crossed[2]}} & minus_inverse3)
+              | ({21{crossed[3]}} & (minus_inverse <<< 2));
   endfunction
 
   // ----------------------------------------------------------------
@@ -1227,6 +1228,30 @@ module ipred_angle
       tile_l_step_q   <= decoded.l_step_x <<< take_tile_w;
       corner_a_step_q <= $signed(take_sum[SUM_STEP + 2]);
       corner_l_step_q <= $signed(take_sum[SUM_STEP + 3]);
+    end
+  end
+
+  // Side picks of the vertical modes for the first row of the next beat
+  // and the last row of this one, for a main fraction that does not or
+  // does carry. Only the whole part of each step decides them.
+  logic       take_main_v;
+  logic [3:0] down_whole;
+  logic [3:0] last_whole;
+  logic [3:0] down_pick_low_q;
+  logic [3:0] down_pick_high_q;
+  logic [3:0] last_pick_low_q;
+  logic [3:0] last_pick_high_q;
+
+  assign take_main_v = (decoded.shape == SHAPE_MAIN_V);
+  assign down_whole  = take_addend_a[SUM_STEP][11:8];
+  assign last_whole  = 4'((take_addend_a[SUM_STEP][11:0] - 12'(decoded.a_step_y)) >> 8);
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      down_pick_low_q  <= {4{take_main_v}} & side_select(down_whole);
+      down_pick_high_q <= {4{take_main_v}} & side_select(down_whole + 4'd1);
+      last_pick_low_q  <= {4{take_main_v}} & side_select(last_whole);
+      last_pick_high_q <= {4{take_main_v}} & side_select(last_whole + 4'd1);
     end
   end
 
@@ -1629,8 +1654,6 @@ module ipred_angle
   logic signed [20:0] down_a;
   logic signed [20:0] down_l;
   logic signed [20:0] last_a;
-  logic signed [12:0] down_step;
-  logic signed [12:0] last_step;
   logic signed [20:0] across_a;
   logic signed [20:0] across_l;
   logic               tile_end;
@@ -1638,30 +1661,55 @@ module ipred_angle
   beat_t              lead_beat;
 
   // Whole samples crossed by the main position, from its fraction alone:
-  // (a + d) >>> 8 minus a >>> 8 equals (a[7:0] + d) >>> 8.
-  logic [11:0] down_cross;
-  logic [11:0] last_cross;
+  // (a + d) >>> 8 minus a >>> 8 equals (a[7:0] + d) >>> 8. The count is
+  // the step's own whole part, or one more when the fraction carries, so
+  // the side step is taken for both and the carry only selects. The side
+  // step of the vertical modes is zero and only they have picks, so each
+  // step is the OR of both terms.
+  (* keep *) logic [7:0] lead_fraction_q;
+  logic [8:0]         down_fraction;
+  logic [8:0]         last_fraction;
+  logic               down_carry;
+  logic               last_carry;
+  logic signed [20:0] down_side_low;
+  logic signed [20:0] down_side_high;
+  logic signed [20:0] down_l_low;
+  logic signed [20:0] down_l_high;
 
-  assign down_a     = value_a_q + down_a_step_q;
-  assign last_a     = value_a_q + last_a_step_q;
-  assign down_cross = 12'(value_a_q[7:0]) + 12'(down_a_step_q);
-  assign last_cross = 12'(value_a_q[7:0]) + 12'(last_a_step_q);
-  assign down_step  = 13'($signed(down_cross[11:8]));
-  assign last_step  = 13'($signed(last_cross[11:8]));
-  assign across_a   = column_a_q + (params_q.split_floor ? 21'sd0 : (params_q.a_step_x <<< 4));
-  assign across_l   = column_l_q + (params_q.l_step_x <<< 4);
-  assign tile_end   = (5'(lead_in_tile_q) + 5'd1) == (5'd1 << per_tile_log2);
-  assign row_end    = (3'(lead_x_q) + 3'd1) == (3'd1 << columns_log2);
+  assign down_a        = value_a_q + down_a_step_q;
+  assign last_a        = value_a_q + last_a_step_q;
+  assign down_fraction = 9'(lead_fraction_q) + 9'(down_a_step_q[7:0]);
+  assign last_fraction = 9'(lead_fraction_q) + 9'(last_a_step_q[7:0]);
+  assign down_carry    = down_fraction[8];
+  assign last_carry    = last_fraction[8];
+  assign across_a      = column_a_q + (params_q.split_floor ? 21'sd0 : (params_q.a_step_x <<< 4));
+  assign across_l      = column_l_q + (params_q.l_step_x <<< 4);
+  assign tile_end      = (5'(lead_in_tile_q) + 5'd1) == (5'd1 << per_tile_log2);
+  assign row_end       = (3'(lead_x_q) + 3'd1) == (3'd1 << columns_log2);
 
-  always_comb begin
-    if (params_q.shape == SHAPE_MAIN_V) begin
-      down_l = value_l_q + side_shift(down_step[3:0], minus_inverse_q, minus_inverse3_q);
-    end else begin
-      down_l = value_l_q + down_l_step_q;
-    end
-  end
+  assign down_side_low  = side_pick(down_pick_low_q, minus_inverse_q, minus_inverse3_q) | down_l_step_q;
+  assign down_side_high = side_pick(down_pick_high_q, minus_inverse_q, minus_inverse3_q) | down_l_step_q;
+  assign down_l_low     = value_l_q + down_side_low;
+  assign down_l_high    = value_l_q + down_side_high;
+  assign down_l         = down_carry ? down_l_high : down_l_low;
 
   assign lead_beat = {{lead_x_q, 4'd0}, {lead_y_q, 4'd0} + 6'(lead_in_tile_q << rows_log2), value_a_q, value_l_q};
+
+  // Fraction of the main position in a register of its own, which feeds
+  // only the two carries, so that they do not wait on the main fanout.
+  always_ff @(posedge clk) begin
+    if (take) begin
+      lead_fraction_q <= take_a[4][7:0];
+    end else if (step) begin
+      if (!tile_end) begin
+        lead_fraction_q <= down_a[7:0];
+      end else if (!row_end) begin
+        lead_fraction_q <= across_a[7:0];
+      end else begin
+        lead_fraction_q <= (lead_x_q == 2'd0) ? down_a[7:0] : row_a_q[7:0];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (take) begin
@@ -1765,19 +1813,22 @@ module ipred_angle
   logic signed [20:0] corner_l_q [4];
   logic signed [20:0] corner_b_q [4];
 
-  // Block flags of the corner sums, kept apart from the shape register,
+  // Block flag of the corner sums, kept apart from the shape register,
   // which fans out to every stage.
-  (* keep *) logic corner_main_v_q;
   (* keep *) logic corner_split_q;
 
   always_ff @(posedge clk) begin
     if (take) begin
-      corner_main_v_q <= (decoded.shape == SHAPE_MAIN_V);
       corner_split_q  <= decoded.split_floor;
     end
   end
 
-  assign last_side = corner_main_v_q ? side_shift(last_step[3:0], minus_inverse_q, minus_inverse3_q) : last_l_step_q;
+  logic signed [20:0] last_side_low;
+  logic signed [20:0] last_side_high;
+
+  assign last_side_low  = side_pick(last_pick_low_q, minus_inverse_q, minus_inverse3_q) | last_l_step_q;
+  assign last_side_high = side_pick(last_pick_high_q, minus_inverse_q, minus_inverse3_q) | last_l_step_q;
+  assign last_side      = last_carry ? last_side_high : last_side_low;
 
   for (genvar c = 0; c < 4; c++) begin : g_corner_sum
     localparam bit RIGHT = (c % 2) == 1;
@@ -1940,22 +1991,40 @@ module ipred_angle
     end
   end
 
-  // whole samples crossed in each row, for the projected side
+  // Whole samples crossed in each row, for the projected side. The count
+  // is registered one-hot over its four negative values, which are the
+  // only ones with a side step.
   logic signed [20:0] issue_a_value;
   logic signed [20:0] issue_a_step;
   logic               issue_main_v;
-  logic signed [2:0]  crossed [4];
-  logic signed [2:0]  s0_crossed [4];
+  logic [10:0]        step3_q;
+  logic [3:0]         crossed [4];
+  logic [3:0]         s0_crossed [4];
 
   assign issue_a_value = take ? decoded.a_start : line3_q.a_value;
   assign issue_a_step  = take ? decoded.a_step_y : params_q.a_step_y;
   assign issue_main_v  = take ? (decoded.shape == SHAPE_MAIN_V) : (params_q.shape == SHAPE_MAIN_V);
 
-  for (genvar r = 0; r < 4; r++) begin : g_crossing
-    logic [10:0] crossing;
+  always_ff @(posedge clk) begin
+    if (take) begin
+      step3_q <= 11'(decoded.a_step_y) + (11'(decoded.a_step_y) << 1);
+    end
+  end
 
-    assign crossing   = 11'(issue_a_value[7:0]) + 11'(21'(r) * issue_a_step);
-    assign crossed[r] = issue_main_v ? $signed(crossing[10:8]) : 3'sd0;
+  for (genvar r = 0; r < 4; r++) begin : g_crossing
+    logic [10:0] row_step;
+    logic [10:0] crossing;
+    logic [2:0]  whole;
+
+    if (r == 3) begin : g_third
+      assign row_step = take ? 11'(decoded.a_step_y) + (11'(decoded.a_step_y) << 1) : step3_q;
+    end else begin : g_near
+      assign row_step = 11'(21'(r) * issue_a_step);
+    end
+
+    assign crossing   = 11'(issue_a_value[7:0]) + row_step;
+    assign whole      = crossing[10:8];
+    assign crossed[r] = {4{issue_main_v}} & side_select(4'($signed(whole)));
   end
 
   // Each copy of the shifts drives one part of the window's shifters,
@@ -2013,7 +2082,6 @@ module ipred_angle
   // Shape and half-sample flags of the row sums in registers of their own.
   // side_from_l names the side whose absolute position decides the source
   // and the clamp.
-  (* keep *) logic row_main_v_q;
   (* keep *) logic row_split_q;
   (* keep *) logic row_a_double_q;
   (* keep *) logic row_l_double_q;
@@ -2021,7 +2089,6 @@ module ipred_angle
 
   always_ff @(posedge clk) begin
     if (take) begin
-      row_main_v_q   <= (decoded.shape == SHAPE_MAIN_V);
       row_split_q    <= decoded.split_floor;
       row_a_double_q <= decoded.a_double;
       row_l_double_q <= decoded.l_double;
@@ -2048,7 +2115,6 @@ module ipred_angle
   for (genvar r = 0; r < 4; r++) begin : g_relative
     logic signed [20:0] lane_a;
     logic signed [20:0] lane_l;
-    logic signed [20:0] side_step;
     logic signed [20:0] absolute_a;
     logic signed [20:0] absolute_l;
 
@@ -2057,12 +2123,11 @@ module ipred_angle
     assign lane_l    = 21'(r) * tile_l_step_q;
     logic signed [20:0] row_a;
 
-    assign side_step = row_main_v_q ? 21'sd0 : params_q.l_step_y;
     assign row_a     = s0_beat.a_value + 21'(r) * params_q.a_step_y;
 
     assign absolute_a = (row_split_q ? split(row_a) + $signed({7'd0, s0_beat.x0 + 6'd1, 8'd0}) : row_a) - lane_a;
-    assign absolute_l = s0_beat.l_value + side_shift(4'(s0_crossed[r]), minus_inverse_q, minus_inverse3_q)
-                      + 21'(r) * side_step - lane_l;
+    assign absolute_l = s0_beat.l_value + side_pick(s0_crossed[r], minus_inverse_q, minus_inverse3_q)
+                      + 21'(r) * params_q.l_step_y - lane_l;
 
     assign relative_a[r]    = absolute_a - a_offset;
     assign relative_l[r]    = absolute_l - l_offset;
