@@ -208,7 +208,7 @@ module ipred_predict
     .left_avail     (s0_left_avail),
     .above_avail    (s0_above_avail),
     .corner_avail   (s0_corner_avail),
-    .row_first      (s1_row_first),
+    .row_shift      (row_shift[6:0]),
     .raw_span       (raw_span),
     .raw_rows       (raw_rows),
     .span_q         (span),

@@ -13,7 +13,7 @@ module ipred_reffilt
   input  logic                                clk,
   input  logic                                advance,
 
-  // shift stage: the beat's array, base and block controls
+  // shift stage: the beat's array, base, row shift and block controls
   input  logic [REF_SAMPLES*SAMPLE_BITS-1:0]  array,
   input  logic signed [9:0]                   issue_base,
   input  logic                                issue_depth10,
@@ -31,9 +31,9 @@ module ipred_reffilt
   input  logic                                left_avail,
   input  logic                                above_avail,
   input  logic                                corner_avail,
+  input  logic [6:0]                          row_shift,
 
   // filter stage: the raw span and row samples of the beat
-  input  logic [5:0]                          row_first,
   input  logic [RAW_SPAN*SAMPLE_BITS-1:0]     raw_span,
   input  logic [ROW_SPAN*SAMPLE_BITS-1:0]     raw_rows,
 
@@ -81,7 +81,8 @@ module ipred_reffilt
   localparam int ADD_MASK     = 187;
   localparam int ADD_BEND     = 191;
   localparam int ADD_SLOPE    = 193;
-  localparam int ADDERS       = 201;
+  localparam int ADD_ROW      = 201;
+  localparam int ADDERS       = 202;
 
   // width of each adder
   function automatic int adder_width(int n);
@@ -287,17 +288,13 @@ module ipred_reffilt
   assign issue_upsample = filter_kind == FILTER_UPSAMPLE;
   assign issue_strong   = filter_kind == FILTER_STRONG;
 
-  logic       left_avail_q;
-  logic       corner_avail_q;
   logic       depth10_q;
   logic [1:0] row_kind_q;
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      left_avail_q   <= left_avail;
-      corner_avail_q <= corner_avail;
-      depth10_q      <= issue_depth10;
-      row_kind_q     <= row_kind;
+      depth10_q  <= issue_depth10;
+      row_kind_q <= row_kind;
     end
   end
 
@@ -1190,42 +1187,72 @@ module ipred_reffilt
   // ----------------------------------------------------------------
   // Row samples of the beat, one per row
   // ----------------------------------------------------------------
-  logic [6:0]           row_count;
-  logic [RAMP_BITS-1:0] row_step;
+  // The first row of the beat is 122 - row_shift. Its octal digits and
+  // the H.264 end rules of each row are decoded one cycle ahead.
+  logic [5:0] issue_row_first;
+  logic       issue_row_h264;
+  logic [7:0] near_pick;
+  logic [7:0] far_pick;
+  logic [3:0] outer_held;
+  logic [3:0] inner_held;
+
+  assign issue_row_first = 6'(7'd122 - row_shift);
+  assign issue_row_h264  = row_kind == ROW_H264;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      for (int k = 0; k < 8; k++) begin
+        near_pick[k] <= issue_row_first[2:0] == 3'(k);
+        far_pick[k]  <= issue_row_first[5:3] == 3'(k);
+      end
+      for (int r = 0; r < 4; r++) begin
+        outer_held[r] <= issue_row_h264 && (!left_avail || issue_row_first + 6'(r) == 6'd7);
+        inner_held[r] <= issue_row_h264 && (!left_avail || (issue_row_first + 6'(r) == 6'd0 && !corner_avail));
+      end
+    end
+  end
+
+  // The left ramp of row y is origin - (y + 1) * slope. With y = 8 high
+  // + low it is origin - (low + 1) * slope - 8 high * slope, so both
+  // products are picked from the prepared multiples by one digit each.
+  logic [RAMP_BITS-1:0] row_near;
+  logic [RAMP_BITS-1:0] row_far;
+  logic [RAMP_BITS-1:0] row_sum;
+  logic [RAMP_BITS-1:0] row_carry;
   logic [RAMP_BITS-1:0] row_ramp;
 
-  assign row_count = {1'b0, row_first} + 7'd1;
-  assign row_step  = row_count * left_slope[1];
-  assign row_ramp  = ramp_origin - row_step;
+  always_comb begin
+    row_near = {RAMP_BITS{near_pick[7]}} & (left_slope[1] << 3);
+    row_far  = '0;
+    for (int k = 0; k < 7; k++) begin
+      row_near = row_near | ({RAMP_BITS{near_pick[k]}} & left_slope[k+1]);
+    end
+    for (int k = 1; k < 8; k++) begin
+      row_far = row_far | ({RAMP_BITS{far_pick[k]}} & (left_slope[k] << 3));
+    end
+  end
+
+  assign row_sum   = RAMP_BITS'(carry_save_sum(32'(ramp_origin), 32'(~row_near), 32'(~row_far)));
+  assign row_carry = RAMP_BITS'(carry_save_carry(32'(ramp_origin), 32'(~row_near), 32'(~row_far)));
+
+  // the two negations complete with the carry input and the free low bit
+  assign addend_a[ADD_ROW]     = row_sum;
+  assign addend_b[ADD_ROW]     = row_carry | RAMP_BITS'(1);
+  assign addend_carry[ADD_ROW] = 1'b1;
+  assign row_ramp              = add_result[ADD_ROW];
 
   for (genvar r = 0; r < 4; r++) begin : g_row
     logic [9:0]  centre_sample;
     logic [9:0]  outer;
     logic [9:0]  inner;
-    logic [5:0]  row_index;
     logic [9:0]  row_smoothed;
     logic [11:0] row_next;
 
     // row r sits at array index 127 - row_first - r, which is raw row 5 - r
     assign centre_sample = raw_rows[(5 - r)*10 +: 10];
-    assign row_index     = row_first + 6'(r);
 
-    always_comb begin
-      outer = raw_rows[(4 - r)*10 +: 10];
-      inner = raw_rows[(6 - r)*10 +: 10];
-      if (row_kind_q == ROW_H264) begin
-        if (!left_avail_q) begin
-          outer = centre_sample;
-          inner = centre_sample;
-        end
-        if (row_index == 6'd0 && !corner_avail_q) begin
-          inner = centre_sample;
-        end
-        if (row_index == 6'd7) begin
-          outer = centre_sample;
-        end
-      end
-    end
+    assign outer = outer_held[r] ? centre_sample : raw_rows[(4 - r)*10 +: 10];
+    assign inner = inner_held[r] ? centre_sample : raw_rows[(6 - r)*10 +: 10];
 
     assign row_smoothed = 10'(({2'b00, outer} + {1'b0, centre_sample, 1'b0} + {2'b00, inner} + 12'd2) >> 2);
 
