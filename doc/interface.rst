@@ -317,7 +317,10 @@ Residual beats come in the same tiles and tile order as the output. With
 right, and a beat holds one column of 16, two columns of 8 (samples 0 to 7
 the left column), or four columns of 4 (samples 4c to 4c+3 column c), top to
 bottom. The engine consumes the beats of a block in order, and may take
-them before the block's prediction is ready.
+them before the block's prediction is ready. ``resid_ready`` is registered
+and counts every cycle in which it is high as a taken beat, so after a
+cycle without a beat it can stay low for one cycle while the residual queue
+still has room.
 
 5 Registers
 ===========
