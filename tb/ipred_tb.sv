@@ -1879,37 +1879,34 @@ module ipred_tb;
     plan(STEP_DIAG, 0, 5, 0, 0, 0, 8, 0, 1, 2);
     plan(STEP_END, 0);
 
-    // AVS2 32x32 plane over nearly flat references, on request
+    // AVS2 32x32 plane over nearly flat references
     // Left sample 25 is 516 and every other reference 512, so the vertical
     // gradient is 40 and c = (40 * 32 * 11 + 2^14) >> 15 = 0, which leaves
     // the block flat at 512. A gradient of 50 would give c = 1 and a last
-    // row of 513. The design gives a ramp on both pictures, so they stay
-    // out of the default run and are listed as a miss.
-    if ($test$plusargs("avs2_plane_probe")) begin
-      plan(STEP_START, picture_word(4, 1'b1, 1, 64, 64));
-      plan(STEP_WORD, superblock_word(0, 0));
-      plan(STEP_FLAT, 0, 0, 0, 0, 4, 4, 512, 0, 0, 512);
-      plan(STEP_WORD, superblock_word(1, 0));
-      plan(STEP_FLAT, 0, 0, 32, 0, 0, 4, 512, 0, 0, 512);
-      plan(STEP_FLAT, 0, 0, 32, 0, 4, 4, 512, 0, 0, 512);
-      plan(STEP_WORD, superblock_word(0, 1));
-      plan(STEP_FLAT, 0, 0, 0, 32, 4, 0, 512, 0, 0, 512);
-      plan(STEP_FLAT, 0, 0, 0, 32, 4, 4, 512, 9, 15, 516);
-      plan(STEP_WORD, superblock_word(1, 1));
-      word = intra_word(0, 5, 5, 0, 0, 1, 1'b1, 1'b1);
-      word[27] = 1'b1;
-      plan(STEP_FILL, word, 512);
-      plan(STEP_END, 0);
+    // row of 513.
+    plan(STEP_START, picture_word(4, 1'b1, 1, 64, 64));
+    plan(STEP_WORD, superblock_word(0, 0));
+    plan(STEP_FLAT, 0, 0, 0, 0, 4, 4, 512, 0, 0, 512);
+    plan(STEP_WORD, superblock_word(1, 0));
+    plan(STEP_FLAT, 0, 0, 32, 0, 0, 4, 512, 0, 0, 512);
+    plan(STEP_FLAT, 0, 0, 32, 0, 4, 4, 512, 0, 0, 512);
+    plan(STEP_WORD, superblock_word(0, 1));
+    plan(STEP_FLAT, 0, 0, 0, 32, 4, 0, 512, 0, 0, 512);
+    plan(STEP_FLAT, 0, 0, 0, 32, 4, 4, 512, 9, 15, 516);
+    plan(STEP_WORD, superblock_word(1, 1));
+    word = intra_word(0, 5, 5, 0, 0, 1, 1'b1, 1'b1);
+    word[27] = 1'b1;
+    plan(STEP_FILL, word, 512);
+    plan(STEP_END, 0);
 
-      // Left column alone
-      plan(STEP_START, picture_word(4, 1'b1, 1, 64, 32));
-      plan(STEP_WORD, superblock_word(0, 0));
-      plan(STEP_FLAT, 0, 0, 0, 0, 4, 0, 512, 0, 0, 512);
-      plan(STEP_FLAT, 0, 0, 0, 0, 4, 4, 512, 9, 15, 516);
-      plan(STEP_WORD, superblock_word(1, 0));
-      plan(STEP_FILL, intra_word(0, 5, 5, 0, 0, 1, 1'b1, 1'b0), 512);
-      plan(STEP_END, 0);
-    end
+    // Left column alone
+    plan(STEP_START, picture_word(4, 1'b1, 1, 64, 32));
+    plan(STEP_WORD, superblock_word(0, 0));
+    plan(STEP_FLAT, 0, 0, 0, 0, 4, 0, 512, 0, 0, 512);
+    plan(STEP_FLAT, 0, 0, 0, 0, 4, 4, 512, 9, 15, 516);
+    plan(STEP_WORD, superblock_word(1, 0));
+    plan(STEP_FILL, intra_word(0, 5, 5, 0, 0, 1, 1'b1, 1'b0), 512);
+    plan(STEP_END, 0);
 
     // Build
     for (int i = 0; i < step_count; i++) begin
@@ -1924,8 +1921,8 @@ module ipred_tb;
         STEP_HEVC:  add_hevc_chroma(a[0], a[1], a[2], a[3], a[4], a[5], 1'(a[6]), 1'(a[7]), a[8], a[9],
                                     1'(a[10]));
         default: begin
-          for (int r = 0; r < 16; r++)
-            for (int c = 0; c < 16; c++)
+          for (int r = 0; r < 1 << int'(step_word[i][54:52]); r++)
+            for (int c = 0; c < 1 << int'(step_word[i][57:55]); c++)
               crafted_block[r][c] = step_kind[i] == STEP_FILL ? a[0] : crafted_samples[a[0]][a[1]][a[2] + c];
           add_crafted_intra(step_word[i]);
         end
