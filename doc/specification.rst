@@ -244,11 +244,13 @@ copies of the coarse shift and four of the row shift, each driving one
 part of its shifter. This costs the loop one cycle. The filter works on
 the span only, with two raw samples on each side for its taps. The DC sum tree reads the copy in the
 cycle of the coarse window and works in three stages: sums of the edges in
-parts of eight samples, the plane differences and the corner samples for
-every block size, then the choice by block size, the DC total and the
-plane gradients in carry-save form, then the rounding shift and division
-of the DC value and the plane slopes. The block size only selects among
-registers, so no adder waits for it. The corner values (top-
+parts of eight samples, the corner samples for every block size and the
+plane differences of every half length, of which the block's own are
+picked, then the choice by block size, the DC total and the plane
+gradients in carry-save form, then the rounding shift and division of the
+DC value and the plane slopes, whose carries are resolved by a parallel
+prefix. The block size only selects among adder results, so no adder
+waits for it. The corner values (top-
 right, bottom-left and corner) leave after the second stage for the lanes'
 differences at edge 6, and the DC value and the slopes after the third for
 the products at edge 7. For H.264 Intra 8x8, whose DC uses filtered

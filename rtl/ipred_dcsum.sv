@@ -165,24 +165,6 @@ module ipred_dcsum
   end
 
   // ----------------------------------------------------------------
-  // Plane differences for every half length
-  // ----------------------------------------------------------------
-  // Difference x of half length h pairs the samples x either side of h
-  // and is stored at h + x - 3. It is kept with 1024 added, so that every
-  // weighted row is positive. The half length is chosen in stage B.
-  localparam int DIFFERENCES = 30;
-
-  logic [10:0] top_difference  [DIFFERENCES];
-  logic [10:0] left_difference [DIFFERENCES];
-
-  for (genvar h = 2; h <= 16; h = h * 2) begin : g_half
-    for (genvar x = 1; x <= h; x++) begin : g_difference
-      assign top_difference[h+x-3]  = {1'b0, sample(array_q, h + x)} + {1'b0, ~sample(array_q, h - x)} + 11'd1;
-      assign left_difference[h+x-3] = {1'b0, sample(array_q, -h - x)} + {1'b0, ~sample(array_q, -h + x)} + 11'd1;
-    end
-  end
-
-  // ----------------------------------------------------------------
   // Corner candidates for every block size
   // ----------------------------------------------------------------
   // Candidate i belongs to an edge of 4 << i samples: the sample at the
@@ -249,6 +231,49 @@ module ipred_dcsum
   // Only a block under strong smoothing may take the ramp corners.
   assign planar         = (kind == KIND_PLANAR);
   assign strong_allowed = planar && (filter_kind == FILTER_STRONG);
+
+  // ----------------------------------------------------------------
+  // Plane differences of the block's half length
+  // ----------------------------------------------------------------
+  // Difference x of half length h pairs the samples x either side of h
+  // and is kept with 1024 added, so that every weighted row is positive.
+  // The differences of every half length are formed while the half length
+  // is decoded, and then picked. Beyond the half length the pick is 1024,
+  // which the slope constant takes back.
+  logic [10:0] top_candidate  [30];
+  logic [10:0] left_candidate [30];
+  logic [10:0] top_difference  [16];
+  logic [10:0] left_difference [16];
+
+  for (genvar h = 2; h <= 16; h = h * 2) begin : g_half
+    for (genvar x = 1; x <= h; x++) begin : g_candidate
+      assign top_candidate[h+x-3]  = {1'b0, sample(array_q, h + x)} + {1'b0, ~sample(array_q, h - x)} + 11'd1;
+      assign left_candidate[h+x-3] = {1'b0, sample(array_q, -h - x)} + {1'b0, ~sample(array_q, -h + x)} + 11'd1;
+    end
+  end
+
+  always_comb begin
+    for (int x = 1; x <= 16; x++) begin
+      logic top_beyond;
+      logic left_beyond;
+
+      top_beyond  = 1'b1;
+      left_beyond = 1'b1;
+      top_difference[x-1]  = '0;
+      left_difference[x-1] = '0;
+      for (int j = 0; j < 4; j++) begin
+        if (x <= (2 << j)) begin
+          top_beyond  = top_beyond && !half_top_select[j];
+          left_beyond = left_beyond && !half_left_select[j];
+          top_difference[x-1]  = top_difference[x-1] | (half_top_select[j] ? top_candidate[(2 << j) + x - 3] : 11'd0);
+          left_difference[x-1] = left_difference[x-1]
+                               | (half_left_select[j] ? left_candidate[(2 << j) + x - 3] : 11'd0);
+        end
+      end
+      top_difference[x-1][10]  = top_difference[x-1][10] | top_beyond;
+      left_difference[x-1][10] = left_difference[x-1][10] | left_beyond;
+    end
+  end
 
   // ----------------------------------------------------------------
   // DC rounding and divisor
@@ -331,14 +356,8 @@ module ipred_dcsum
   logic               left_avail_q;
   logic               above_avail_q;
   logic               depth10_a_q;
-  logic [10:0]        top_difference_q  [DIFFERENCES];
-  logic [10:0]        left_difference_q [DIFFERENCES];
-  // The half length is registered in four copies, one for every four
-  // differences, to split its fanout. Synthesis keeps the copies apart.
-  (* keep *)
-  logic [15:0]        half_top_select_q;
-  (* keep *)
-  logic [15:0]        half_left_select_q;
+  logic [10:0]        top_difference_q  [16];
+  logic [10:0]        left_difference_q [16];
   logic [2:0]         log2_w_a_q;
   logic [2:0]         log2_h_a_q;
   logic [9:0]         end_top_q      [5];
@@ -392,12 +411,10 @@ module ipred_dcsum
     left_avail_q         <= left_avail;
     above_avail_q        <= above_avail;
     depth10_a_q          <= depth10;
-    for (int d = 0; d < DIFFERENCES; d++) begin
+    for (int d = 0; d < 16; d++) begin
       top_difference_q[d]  <= top_difference[d];
       left_difference_q[d] <= left_difference[d];
     end
-    half_top_select_q    <= {4{half_top_select}};
-    half_left_select_q   <= {4{half_left_select}};
     log2_w_a_q           <= log2_w;
     log2_h_a_q           <= log2_h;
     for (int i = 0; i < 5; i++) begin
@@ -487,27 +504,6 @@ module ipred_dcsum
   assign chroma_dc[1] = row_first[2] ? chroma_half_dc[1][1] : chroma_half_dc[0][1];
 
   // ----------------------------------------------------------------
-  // Plane differences of the block's half length
-  // ----------------------------------------------------------------
-  logic [10:0] top_row_difference  [16];
-  logic [10:0] left_row_difference [16];
-
-  always_comb begin
-    for (int x = 1; x <= 16; x++) begin
-      top_row_difference[x-1]  = '0;
-      left_row_difference[x-1] = '0;
-      for (int j = 0; j < 4; j++) begin
-        if (x <= (2 << j)) begin
-          top_row_difference[x-1]  = top_row_difference[x-1]
-                                   | (half_top_select_q[(x-1)/4*4 + j] ? top_difference_q[(2 << j) + x - 3] : 11'd0);
-          left_row_difference[x-1] = left_row_difference[x-1]
-                                   | (half_left_select_q[(x-1)/4*4 + j] ? left_difference_q[(2 << j) + x - 3] : 11'd0);
-        end
-      end
-    end
-  end
-
-  // ----------------------------------------------------------------
   // Plane gradients in carry-save form
   // ----------------------------------------------------------------
   // Difference x enters once for every set bit of x, 33 rows in all. The
@@ -569,8 +565,8 @@ module ipred_dcsum
 
     if (level == 0) begin : g_rows
       for (genvar r = 0; r < ROWS; r++) begin : g_row
-        assign h_row[r] = WIDTH'(top_row_difference[row_difference(r) - 1]) << row_shift(r);
-        assign v_row[r] = WIDTH'(left_row_difference[row_difference(r) - 1]) << row_shift(r);
+        assign h_row[r] = WIDTH'(top_difference_q[row_difference(r) - 1]) << row_shift(r);
+        assign v_row[r] = WIDTH'(left_difference_q[row_difference(r) - 1]) << row_shift(r);
       end
     end else begin : g_reduce
       localparam int ABOVE = rows_after(level - 1);
@@ -672,21 +668,19 @@ module ipred_dcsum
   // Slope constants and cases
   // ----------------------------------------------------------------
   // The slope of a size is (factor x gradient + rounding) >> shift, with
-  // the factors 13, 17, 5 and 11. The offset of 1024 in every difference
-  // adds 512 h (h + 1) to the weighted sum of half length h, which is
-  // taken back with the rounding.
+  // the factors 13, 17, 5 and 11. The offset of 1024 in each of the 16
+  // differences adds 1024 x 136 to the weighted sum, which is taken back
+  // with the rounding.
   function automatic logic signed [25:0] slope_constant(input int size);
-    int half_length;
     int factor;
     int rounding;
-    half_length = 2 << ((size - 2) & 3);
     case (size)
       2:       begin factor = 13; rounding = 2;   end
       3:       begin factor = 17; rounding = 16;  end
       4:       begin factor = 5;  rounding = 32;  end
       default: begin factor = 11; rounding = 512; end
     endcase
-    return 26'(rounding - factor * 512 * half_length * (half_length + 1));
+    return 26'(rounding - factor * 1024 * 136);
   endfunction
 
   // one-hot case of a size code: 4, 8, 16, and every other code
@@ -869,26 +863,84 @@ module ipred_dcsum
     return {high ? row[25:13] : 13'd0, low ? row[12:0] : 13'd0};
   endfunction
 
-  function automatic logic signed [14:0] plane_slope(input logic [WIDTH-1:0] sum, input logic [WIDTH-1:0] carry,
-                                                     input logic [23:0] scale, input logic [3:0] slope,
-                                                     input logic signed [25:0] constant);
-    logic [25:0]        sum_high;
-    logic [25:0]        sum_middle;
-    logic [25:0]        carry_high;
-    logic [25:0]        carry_middle;
-    logic signed [25:0] scaled;
+  function automatic logic [51:0] slope_adders(input logic [25:0] a, input logic [25:0] b, input logic [25:0] c);
+    return {a ^ b ^ c, 26'((a & b) | (a & c) | (b & c)) << 1};
+  endfunction
 
-    // sum and carry are scaled apart, so that their carry joins the rest
+  // Scaled rows of a slope reduced to a sum and a carry word. Sum and
+  // carry are scaled apart, so that their carry joins the rest. The rows
+  // straight from registers are added first, so that the gated rows pass
+  // three rows of full adders.
+  function automatic logic [51:0] slope_words(input logic [WIDTH-1:0] sum, input logic [WIDTH-1:0] carry,
+                                              input logic [23:0] scale, input logic signed [25:0] constant);
+    logic [25:0] sum_high;
+    logic [25:0] sum_middle;
+    logic [25:0] carry_high;
+    logic [25:0] carry_middle;
+    logic [51:0] direct;
+    logic [51:0] gated;
+    logic [51:0] joined;
+    logic [51:0] upper;
+
     sum_high     = halves(26'(sum) << 3, scale[0], scale[12]) | halves(26'(sum) << 4, scale[1], scale[13])
                  | halves(26'(sum) << 2, scale[2], scale[14]) | halves(26'(sum) << 3, scale[3], scale[15]);
     sum_middle   = halves(26'(sum) << 2, scale[4], scale[16]) | halves(26'(sum) << 1, scale[5], scale[17]);
     carry_high   = halves(26'(carry) << 3, scale[6], scale[18]) | halves(26'(carry) << 4, scale[7], scale[19])
                  | halves(26'(carry) << 2, scale[8], scale[20]) | halves(26'(carry) << 3, scale[9], scale[21]);
     carry_middle = halves(26'(carry) << 2, scale[10], scale[22]) | halves(26'(carry) << 1, scale[11], scale[23]);
-    scaled       = $signed(sum_high + sum_middle + 26'(sum) + carry_high + carry_middle + 26'(carry) + constant);
-    plane_slope  = (slope[0] ? 15'(scaled >>> 2) : 15'd0) | (slope[1] ? 15'(scaled >>> 5) : 15'd0)
-                 | (slope[2] ? 15'(scaled >>> 6) : 15'd0) | (slope[3] ? 15'(scaled >>> 10) : 15'd0);
+
+    direct = slope_adders(26'(sum), 26'(carry), 26'(constant));
+    gated  = slope_adders(sum_high, sum_middle, carry_high);
+    joined = slope_adders(direct[51:26], direct[25:0], carry_middle);
+    upper  = slope_adders(gated[51:26], gated[25:0], joined[51:26]);
+    return slope_adders(joined[25:0], upper[51:26], upper[25:0]);
   endfunction
+
+  // the slope's rounding shift, picked one-hot by size
+  function automatic logic signed [14:0] slope_shift(input logic [24:0] scaled, input logic [3:0] slope);
+    return (slope[0] ? scaled[16:2] : 15'd0) | (slope[1] ? scaled[19:5] : 15'd0)
+         | (slope[2] ? scaled[20:6] : 15'd0) | (slope[3] ? scaled[24:10] : 15'd0);
+  endfunction
+
+  // The carry of each slope is resolved by a parallel prefix whose levels
+  // carry keep, because synthesis otherwise maps the sum into a ripple
+  // that the wires to the lanes cannot afford.
+  localparam int SCALED = 25;
+  localparam int PREFIX = 5;
+
+  logic [51:0]       slope_word [2];
+  logic [SCALED-1:0] scaled [2];
+
+  assign slope_word[0] = slope_words(gradient_h_sum_q, gradient_h_carry_q, scale_w_q, slope_constant_w_q);
+  assign slope_word[1] = slope_words(gradient_v_sum_q, gradient_v_carry_q, scale_h_q, slope_constant_h_q);
+
+  for (genvar n = 0; n < 2; n++) begin : g_slope
+    for (genvar level = 0; level <= PREFIX; level++) begin : g_prefix
+      (* keep *) logic [SCALED-1:0] carry_generate;
+      (* keep *) logic [SCALED-1:0] carry_propagate;
+
+      if (level == 0) begin : g_bits
+        assign carry_generate  = slope_word[n][50:26] & slope_word[n][24:0];
+        assign carry_propagate = slope_word[n][50:26] ^ slope_word[n][24:0];
+      end else begin : g_merge
+        for (genvar i = 0; i < SCALED; i++) begin : g_bit
+          localparam int LOW = ((i >> (level - 1)) << (level - 1)) - 1;
+
+          if (((i >> (level - 1)) & 1) == 1) begin : g_join
+            assign carry_generate[i]  = g_prefix[level-1].carry_generate[i]
+                                      | (g_prefix[level-1].carry_propagate[i] & g_prefix[level-1].carry_generate[LOW]);
+            assign carry_propagate[i] = g_prefix[level-1].carry_propagate[i]
+                                      & g_prefix[level-1].carry_propagate[LOW];
+          end else begin : g_pass
+            assign carry_generate[i]  = g_prefix[level-1].carry_generate[i];
+            assign carry_propagate[i] = g_prefix[level-1].carry_propagate[i];
+          end
+        end
+      end
+    end
+
+    assign scaled[n] = g_prefix[0].carry_propagate ^ {g_prefix[PREFIX].carry_generate[SCALED-2:0], 1'b0};
+  end
 
   // ----------------------------------------------------------------
   // Stage C registers
@@ -896,8 +948,8 @@ module ipred_dcsum
   always_ff @(posedge clk) begin
     dc_first_q    <= chroma_q ? {chroma_dc_q[0], 2'b00} : {dc, 2'b00};
     dc_second_q   <= chroma_q ? {chroma_dc_q[1], 2'b00} : {dc, 2'b00};
-    plane_b_q     <= plane_slope(gradient_h_sum_q, gradient_h_carry_q, scale_w_q, slope_w_q, slope_constant_w_q);
-    plane_c_q     <= plane_slope(gradient_v_sum_q, gradient_v_carry_q, scale_h_q, slope_h_q, slope_constant_h_q);
+    plane_b_q     <= slope_shift(scaled[0], slope_w_q);
+    plane_c_q     <= slope_shift(scaled[1], slope_h_q);
     plane_extra_q <= $signed({5'd0, plane_a_b_q, 4'd0}) + 20'sd16;
     parity_q      <= parity_b_q;
   end
