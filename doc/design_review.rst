@@ -113,12 +113,11 @@ coverage.
         ramp values replace the [1 2 1]                   flatness test alone (section 3.7)       ramp values change each block, in         parent
         values of top[n] and left[n], and                                                         test=hevc
         the block comes out low
-   R18  AVS2 32x32 plane block whose only       High      None yet. Found by a probe for a        The two AVS2 probe pictures of the        Failing, 11
-        non-flat reference is left sample 25              surviving mutant; the cause, in the     bench, run with +avs2_plane_probe         BENCH FAIL
-        (516 among 512): the model predicts               design or in the model, is not traced   (testbench section 5)                     lines with
-        flat 512, the design gives rows of                                                                                                  test=apb on
-        212, 215, 218 and on, as if the above                                                                                               the RTL of
-        row and corner were zero                                                                                                            97882e8
+   R18  AVS2 32x32 plane probe pictures         Low       None in the design. The probe's         The two AVS2 plane pictures of the        Passing in
+        gave rows of 212, 215, 218 where                  descriptors were built with every       register run (test=apb, testbench         the default
+        flat 512 was expected                             argument one place off, so the design   section 5), now in the default run        register run
+                                                          read the edges those descriptors
+                                                          described; fixed in the testbench
    ===  ======================================  ========  ======================================  ========================================  ==============
 
 Findings R11 to R16 come from a second review of the plan, which worked six
@@ -126,11 +125,6 @@ further cases through it. Each held for the plan as first written, and the
 design already met each one when its test was added. Each test was seen to
 fail once on a model of the fault, in a copy of the RTL for R11 and in the
 expected outputs for the others.
-
-Finding R18 did not come from a review either. A directed picture for a
-surviving mutant of the DC tree's left differences failed on the design
-itself, so its two pictures are kept out of the default runs and listed
-here and in the testbench's own list of misses until the cause is found.
 
 Finding R17 did not come from a review of the plan. It was found in the
 design during closure work, by a probe picture outside the testbench, and
@@ -140,6 +134,16 @@ of its planar block. In the model every sample of the four blocks changes,
 by up to 96 at 10 bits and 24 at 8 bits, when the ramp values take the
 place of the [1 2 1] values, and that model agrees with every sample that
 the testbench printed for the parent.
+
+Finding R18 did not come from a review either. A directed picture for a
+surviving mutant of the DC tree's left differences failed, and was traced
+in simulation to the picture's own descriptors: the pass-through blocks
+around the plane block were placed at the wrong coordinates with the wrong
+values, and the design read exactly the edges that they described. With
+the descriptors corrected, the design gives the expected flat 512, and
+inverting bit 0 of that left difference in a copy of the RTL makes the
+register run fail from beat 47 (513 for 512). Its state is that of the
+sign-off bench run on commit 834cd9d.
 
 The testbench states are those of the sign-off bench run on commit
 b4689c6, and runs not named in a state passed or do not apply. R10 is
