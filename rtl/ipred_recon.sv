@@ -265,22 +265,31 @@ module ipred_recon
   logic       queue_head_valid;
   logic       queue_spare_valid;
 
-  assign resid_take       = resid_valid && resid_ready_q;
+  // The ready is registered twice, one copy for the port on the west
+  // edge and one for the take beside the queue, so that neither crosses
+  // the outline after its register.
+  (* keep *) logic resid_ready_port;
+  (* keep *) logic resid_ready_local;
+
+  assign resid_ready_q    = resid_ready_port;
+  assign resid_take       = resid_valid && resid_ready_local;
   assign queue_count_next = queue_count + 2'(resid_take) - 2'(queue_pop);
 
   // The ready counts every ready cycle as a taken beat, so that
   // resid_valid, which arrives late from the west edge, reaches only the
-  // count and not the ready register beside the port. A cycle without a
-  // beat can thus hold the ready low for one cycle while the head waits.
-  assign queue_claimed = queue_count + 2'(resid_ready_q) - 2'(queue_pop);
+  // count and not the ready registers. A cycle without a beat can thus
+  // hold the ready low for one cycle while the head waits.
+  assign queue_claimed = queue_count + 2'(resid_ready_local) - 2'(queue_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_count   <= '0;
-      resid_ready_q <= 1'b0;
+      queue_count       <= '0;
+      resid_ready_port  <= 1'b0;
+      resid_ready_local <= 1'b0;
     end else begin
-      queue_count   <= queue_count_next;
-      resid_ready_q <= queue_claimed < 2'(QUEUE_DEPTH);
+      queue_count       <= queue_count_next;
+      resid_ready_port  <= queue_claimed < 2'(QUEUE_DEPTH);
+      resid_ready_local <= queue_claimed < 2'(QUEUE_DEPTH);
     end
   end
 
