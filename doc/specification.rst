@@ -444,8 +444,9 @@ of an H.264 Intra 8x8 directional block lies at fixed array places (left 8,
 corner, above 16), so it is filtered from the array in the shift stage and
 shifted into the raw positions of the beat. The filter stage thus holds
 only the sample selects, the adders and the output selects. The strong
-smoothing terms (flatness, the base times each slope and the odd multiples
-of each slope) are also prepared in the shift stage. So is the first row of
+smoothing terms (flatness, each side's ramp start 64 corner + 32 + base
+times slope, and the odd multiples of each slope) are also prepared in the
+shift stage. So is the first row of
 the beat, taken from the window's row shift: its two octal digits select
 the multiples of the left slope that form the strong ramp of a row, and the
 H.264 end rules of each row are decoded from it.

@@ -152,11 +152,12 @@ module ipred_reffilt
 
   assign issue_flat = &side_flat;
 
-  // Each side's ramp starts from 64 * corner + 32 + base * slope. The
-  // left slope is corner - far, because the left positions count down.
-  // The slope and its odd multiples are each one carry-save sum of the
-  // two samples, with the two's complement ones folded into a low bit
-  // and the carry input.
+  // Each side's ramp starts from 64 * corner + 32 + base * slope, one
+  // multiply-add registered as the side's offset. The left slope is
+  // corner - far, because the left positions count down. The slope and
+  // its odd multiples are each one carry-save sum of the two samples,
+  // with the two's complement ones folded into a low bit and the carry
+  // input.
   logic signed [10:0]   issue_top_delta;
   logic signed [10:0]   issue_left_slope;
   logic [RAMP_BITS-1:0] issue_top_offset;
@@ -220,8 +221,8 @@ module ipred_reffilt
     assign issue_left_odd[k] = add_result[ADD_SLOPE + 4 + k];
   end
 
-  assign issue_top_offset  = RAMP_BITS'(issue_base * issue_top_delta);
-  assign issue_left_offset = RAMP_BITS'(issue_base * issue_left_slope);
+  assign issue_top_offset  = RAMP_BITS'(issue_base * issue_top_delta) + {issue_corner, 6'd32};
+  assign issue_left_offset = RAMP_BITS'(issue_base * issue_left_slope) + {issue_corner, 6'd32};
 
   logic                 flat_q;
   logic [9:0]           corner;
@@ -1004,8 +1005,8 @@ module ipred_reffilt
   // Strong smoothing ramp
   // ----------------------------------------------------------------
   // Sample j of the span takes 64 * corner + 32 + (base + j) * slope with
-  // the slope of its own side, built as a multiple of eight slopes plus
-  // one of eight prepared sums.
+  // the slope of its own side, built as the side's offset, a multiple of
+  // eight slopes and one of five prepared sums.
   logic [RAMP_BITS-1:0] ramp_origin;
   logic [RAMP_BITS-1:0] top_group  [5];
   logic [RAMP_BITS-1:0] left_group [5];
@@ -1026,32 +1027,13 @@ module ipred_reffilt
   // raw index j + 2.
   logic [11:0] strong_value [SPAN];
 
-  // the ramp origin in two copies, one for each half of the span
-  logic [RAMP_BITS-1:0] span_origin [SPAN];
-
-  for (genvar g = 0; g < 2; g++) begin : g_origin
-    (* keep *) logic [9:0] corner_copy;
-
-    always_ff @(posedge clk) begin
-      if (advance) begin
-        corner_copy <= issue_corner;
-      end
-    end
-
-    for (genvar j = g * SPAN / 2; j < (g + 1) * SPAN / 2; j++) begin : g_position
-      assign span_origin[j] = {corner_copy, 6'd32};
-    end
-  end
-
   for (genvar j = 0; j < SPAN; j++) begin : g_strong
     logic                 on_top;
     logic [RAMP_BITS-1:0] offset;
     logic [RAMP_BITS-1:0] slope;
     logic [RAMP_BITS-1:0] group;
-    logic [RAMP_BITS-1:0] level1_sum;
-    logic [RAMP_BITS-1:0] level1_carry;
-    logic [RAMP_BITS-1:0] level2_sum;
-    logic [RAMP_BITS-1:0] level2_carry;
+    logic [RAMP_BITS-1:0] ramp_sum;
+    logic [RAMP_BITS-1:0] ramp_carry;
     logic [RAMP_BITS-1:0] ramp;
 
     always_ff @(posedge clk) begin
@@ -1063,12 +1045,10 @@ module ipred_reffilt
     assign offset       = on_top ? top_offset : left_offset;
     assign slope        = on_top ? top_slope[j%8] : left_slope[j%8];
     assign group        = on_top ? top_group[j/8] : left_group[j/8];
-    assign level1_sum   = RAMP_BITS'(carry_save_sum(32'(span_origin[j]), 32'(offset), 32'(slope)));
-    assign level1_carry = RAMP_BITS'(carry_save_carry(32'(span_origin[j]), 32'(offset), 32'(slope)));
-    assign level2_sum   = RAMP_BITS'(carry_save_sum(32'(level1_sum), 32'(level1_carry), 32'(group)));
-    assign level2_carry = RAMP_BITS'(carry_save_carry(32'(level1_sum), 32'(level1_carry), 32'(group)));
-    assign addend_a[ADD_RAMP + j]     = level2_sum;
-    assign addend_b[ADD_RAMP + j]     = level2_carry;
+    assign ramp_sum   = RAMP_BITS'(carry_save_sum(32'(offset), 32'(slope), 32'(group)));
+    assign ramp_carry = RAMP_BITS'(carry_save_carry(32'(offset), 32'(slope), 32'(group)));
+    assign addend_a[ADD_RAMP + j]     = ramp_sum;
+    assign addend_b[ADD_RAMP + j]     = ramp_carry;
     assign addend_carry[ADD_RAMP + j] = 1'b0;
     assign ramp                       = add_result[ADD_RAMP + j];
 
