@@ -478,8 +478,9 @@ given in the table below.
 
 Each whole position forms every rounded kernel as one carry-save sum of
 six terms and the rounding constant 8, in sixteenths, over the samples a2,
-a, x, c and c2 from two below to two above the position. The terms are
-given in the table below.
+a, x, c and c2 from two below to two above the position. The constant
+fills the empty low bits of the first three terms, so the sum takes three
+carry-save levels. The terms are given in the table below.
 
 .. table:: Rounded kernels
 

@@ -387,17 +387,13 @@ module ipred_reffilt
     assign lower = lower_is_middle ? middle : array[(127 + p)*10 +: 10];
     assign upper = upper_is_middle ? middle : array[(129 + p)*10 +: 10];
 
-    logic [11:0] rounded_sum;
-    logic [11:0] rounded_carry;
+    // the rounding 2 is the low bit of 2 x + 1 and the carry input
+    assign total_sum   = 12'(carry_save_sum(32'(lower), 32'({middle, 1'b1}), 32'(upper)));
+    assign total_carry = 12'(carry_save_carry(32'(lower), 32'({middle, 1'b1}), 32'(upper)));
 
-    assign total_sum     = 12'(carry_save_sum(32'(lower), 32'({middle, 1'b0}), 32'(upper)));
-    assign total_carry   = 12'(carry_save_carry(32'(lower), 32'({middle, 1'b0}), 32'(upper)));
-    assign rounded_sum   = 12'(carry_save_sum(32'(total_sum), 32'(total_carry), 32'd2));
-    assign rounded_carry = 12'(carry_save_carry(32'(total_sum), 32'(total_carry), 32'd2));
-
-    assign addend_a[ADD_H264 + p + 8]     = 16'(rounded_sum);
-    assign addend_b[ADD_H264 + p + 8]     = 16'(rounded_carry);
-    assign addend_carry[ADD_H264 + p + 8] = 1'b0;
+    assign addend_a[ADD_H264 + p + 8]     = 16'(total_sum);
+    assign addend_b[ADD_H264 + p + 8]     = 16'(total_carry);
+    assign addend_carry[ADD_H264 + p + 8] = 1'b1;
     assign h264_value[p]                  = add_result[ADD_H264 + p + 8][11:2];
   end
 
@@ -689,7 +685,9 @@ module ipred_reffilt
   //   [2 4 4 4 2]      4a + 4x + 4c + 2 a2 + 2 c2
   // Next to the corner the far tap of [2 4 4 4 2] repeats the corner.
   // H.264 neighbours across an unavailable edge take the middle sample,
-  // so 4a or 4c moves to the last two terms as 4x.
+  // so 4a or 4c moves to the last two terms as 4x. The 8 is carried as
+  // 3, 3 and 2 in the empty low bits of the first three terms, which
+  // saves a carry-save level.
   localparam int FIRST = 2;
   localparam int LAST  = RAW_SPAN - 3;
 
@@ -846,8 +844,6 @@ module ipred_reffilt
     logic [13:0] level2_carry;
     logic [13:0] level3_sum;
     logic [13:0] level3_carry;
-    logic [13:0] level4_sum;
-    logic [13:0] level4_carry;
     logic [13:0] kernel;
     logic [11:0] total;
     logic [11:0] total_sum;
@@ -859,9 +855,9 @@ module ipred_reffilt
     assign upper     = sample[i+1];
     assign far_upper = sample[i+2];
 
-    assign term[0] = {14{use_lower}} & {2'b00, lower, 2'b00};
-    assign term[1] = {2'b00, middle, 2'b00};
-    assign term[2] = {14{use_upper}} & {2'b00, upper, 2'b00};
+    assign term[0] = ({14{use_lower}} & {2'b00, lower, 2'b00}) | 14'd3;
+    assign term[1] = {2'b00, middle, 2'b00} | 14'd3;
+    assign term[2] = ({14{use_upper}} & {2'b00, upper, 2'b00}) | 14'd2;
     assign term[3] = ({14{use_121}} & {2'b00, middle, 2'b00})
                    | ({14{use_565}} & {3'b000, middle, 1'b0});
     assign term[4] = ({14{use_565}} & {4'b0000, lower})
@@ -881,10 +877,8 @@ module ipred_reffilt
     assign level2_carry    = 14'(carry_save_carry(32'(low_sum), 32'(low_carry), 32'(high_sum)));
     assign level3_sum      = 14'(carry_save_sum(32'(level2_sum), 32'(level2_carry), 32'(high_carry)));
     assign level3_carry    = 14'(carry_save_carry(32'(level2_sum), 32'(level2_carry), 32'(high_carry)));
-    assign level4_sum      = 14'(carry_save_sum(32'(level3_sum), 32'(level3_carry), 32'd8));
-    assign level4_carry    = 14'(carry_save_carry(32'(level3_sum), 32'(level3_carry), 32'd8));
-    assign addend_a[ADD_KERNEL + i - FIRST]     = 16'(level4_sum);
-    assign addend_b[ADD_KERNEL + i - FIRST]     = 16'(level4_carry);
+    assign addend_a[ADD_KERNEL + i - FIRST]     = 16'(level3_sum);
+    assign addend_b[ADD_KERNEL + i - FIRST]     = 16'(level3_carry);
     assign addend_carry[ADD_KERNEL + i - FIRST] = 1'b0;
     assign kernel                               = 14'(add_result[ADD_KERNEL + i - FIRST]);
 
@@ -940,8 +934,6 @@ module ipred_reffilt
     logic [15:0] level2_carry;
     logic [15:0] level3_sum;
     logic [15:0] level3_carry;
-    logic [15:0] level4_sum;
-    logic [15:0] level4_carry;
     logic signed [15:0] interpolated;
     logic               overflow;
     logic [9:0]         interpolated_clip;
@@ -962,10 +954,11 @@ module ipred_reffilt
     assign addend_carry[ADD_PAIR + i - 2] = 1'b0;
     assign half_pair[i]                   = {add_result[ADD_PAIR + i - 2][10:0], 1'b0};
 
-    // 9 (b + c) - a - d + 8, the two negations completed by the constant
-    assign term[0] = {3'b000, tap_sample[i], 3'b000};
+    // 9 (b + c) - a - d + 8, the two negations completed by the constant.
+    // The constant 10 fills the free low bits of the two eightfold terms.
+    assign term[0] = {3'b000, tap_sample[i], 3'b111};
     assign term[1] = {6'b000000, tap_sample[i]};
-    assign term[2] = {3'b000, tap_sample[i+1], 3'b000};
+    assign term[2] = {3'b000, tap_sample[i+1], 3'b011};
     assign term[3] = {6'b000000, tap_sample[i+1]};
     assign term[4] = ~{6'b000000, first_tap};
     assign term[5] = ~{6'b000000, last_tap};
@@ -978,10 +971,8 @@ module ipred_reffilt
     assign level2_carry    = 16'(carry_save_carry(32'(low_sum), 32'(low_carry), 32'(high_sum)));
     assign level3_sum      = 16'(carry_save_sum(32'(level2_sum), 32'(level2_carry), 32'(high_carry)));
     assign level3_carry    = 16'(carry_save_carry(32'(level2_sum), 32'(level2_carry), 32'(high_carry)));
-    assign level4_sum      = 16'(carry_save_sum(32'(level3_sum), 32'(level3_carry), 32'd10));
-    assign level4_carry    = 16'(carry_save_carry(32'(level3_sum), 32'(level3_carry), 32'd10));
-    assign addend_a[ADD_UPSAMPLE + i - 2]     = level4_sum;
-    assign addend_b[ADD_UPSAMPLE + i - 2]     = level4_carry;
+    assign addend_a[ADD_UPSAMPLE + i - 2]     = level3_sum;
+    assign addend_b[ADD_UPSAMPLE + i - 2]     = level3_carry;
     assign addend_carry[ADD_UPSAMPLE + i - 2] = 1'b0;
     assign interpolated                       = $signed(add_result[ADD_UPSAMPLE + i - 2]);
 
