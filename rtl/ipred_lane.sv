@@ -30,6 +30,7 @@ module ipred_lane (
   input  logic signed [9:0]  weight3,
   input  logic signed [19:0] extra,
   input  logic [24:0]        beat_constant,
+  input  logic [24:0]        rounding,
   input  logic [3:0]         right_shift,
   input  logic               depth10,
 
@@ -169,7 +170,7 @@ module ipred_lane (
   // Every weighted sum lies below 2^22 in magnitude (256 x 8190 for
   // smooth at most), so the rows are kept to 25 bits.
   localparam int WIDTH  = 25;
-  localparam int ROWS   = 31;
+  localparam int ROWS   = 32;
   localparam int LEVELS = 8;
 
   function automatic int rows_after(int level);
@@ -186,7 +187,7 @@ module ipred_lane (
 
   // The negated rows are kept as narrow as their operands. The ones above
   // and below them, the offsets of both products and of the extra term
-  // come with the beat constant. The top partial row of each weight is
+  // come with the rounding row. The top partial row of each weight is
   // merged with its offset row, so that it takes the operand once when
   // the weight is negative.
   assign base_row = base_wide_q ? WIDTH'(base_q) << 6 : WIDTH'(base_q) << 5;
@@ -198,6 +199,7 @@ module ipred_lane (
   assign row[28] = WIDTH'({~(second_m & {15{!second_g[8]}})}) << 8;
   assign row[29] = WIDTH'({~second_g}) << 14;
   assign row[30] = WIDTH'({~extra[19], extra[18:0]});
+  assign row[31] = rounding;
 
   for (genvar j = 0; j < 8; j++) begin : g_partial
     assign row[2 + j]  = first_g[j] ? WIDTH'(first_a) << j : '0;

@@ -388,7 +388,7 @@ module ipred_predict
 
   // The rounding of the last stage follows the angle generator's shift of
   // each kind. It is decoded here as well, so that the products stage
-  // takes the rounding with the beat constant from a register.
+  // takes its rounding row from a register.
   logic       round;
   logic [3:0] right_shift;
 
@@ -455,7 +455,7 @@ module ipred_predict
   assign second_common_value = common_value(second_common_q, corner, bottom_left, top_right);
 
   // The lanes keep their negated rows narrow and their products unsigned.
-  // The ones and offsets that this leaves out come with the beat constant.
+  // The ones and offsets that this leaves out come with the rounding.
   localparam logic [24:0] OFFSET_M     = (25'd1 << 8) - (25'd1 << 23);
   localparam logic [24:0] OFFSET_G     = (25'd1 << 14) - (25'd1 << 23);
   localparam logic [24:0] OFFSET_B     = -(25'h7FFF * 25'h0FF);
@@ -468,10 +468,9 @@ module ipred_predict
                        + (corner_top_right_q ? 25'(top_right) : 25'd0)) << corner_shift_q;
 
   // ----------------------------------------------------------------
-  // Products stage: beat constant
+  // Products stage: beat constants
   // ----------------------------------------------------------------
-  // The rounding and the offsets come from a table and are added to the
-  // corner terms here, so that the lanes take them in one row.
+  // a table of constants, so that the offsets cost no adder
   logic [24:0] rounding_table [32];
 
   for (genvar r = 0; r < 32; r++) begin : g_rounding
@@ -481,18 +480,17 @@ module ipred_predict
   end
 
   logic [24:0] beat_constant_q;
+  logic [24:0] rounding_q;
 
   always_ff @(posedge clk) begin
-    beat_constant_q <= corner_terms + rounding_table[{round_q, right_shift_q}];
+    beat_constant_q <= corner_terms;
+    rounding_q      <= rounding_table[{round_q, right_shift_q}];
   end
 
 `ifndef SYNTHESIS
   // the rounding decoded here matches the angle generator's shift
-  logic [4:0] rounding_index_q;
-
   always_ff @(posedge clk) begin
-    rounding_index_q <= {round_q, right_shift_q};
-    if (rst_n && s3_valid && rounding_table[rounding_index_q] != rounding_table[{s3_round, s3_right_shift}]) begin
+    if (rst_n && s3_valid && rounding_q != rounding_table[{s3_round, s3_right_shift}]) begin
       $error("rounding of kind with shift %0d and round %0d differs from the angle generator", s3_right_shift, s3_round);
     end
   end
@@ -589,6 +587,7 @@ module ipred_predict
       .weight3       ($signed(s3_weight3[l*10 +: 10])),
       .extra         (extra),
       .beat_constant (beat_constant_q),
+      .rounding      (rounding_q),
       .first_mode    (first_mode),
       .second_mode   (second_mode),
       .base_wide     (base_wide),
