@@ -71,7 +71,8 @@ $(STAMPS)/$(1): flow/$(1).tcl flow/load.tcl flow/ipred_func.sdc $(2) FORCE
 	$$(stamp)
 endef
 
-RULES := $(BUILD)/rules/padding.tcl $(BUILD)/rules/reserved_tracks.tcl $(BUILD)/rules/clock_layers.tcl
+RULES      := $(BUILD)/rules/padding.tcl $(BUILD)/rules/reserved_tracks.tcl $(BUILD)/rules/clock_layers.tcl
+TREE_RULES := $(BUILD)/rules/clock_tree.tcl
 
 $(eval $(call stage,floorplan,$(BUILD)/synth/ipred.v))
 $(eval $(call stage,macros,$(BUILD)/floorplan/ipred.odb))
@@ -82,13 +83,15 @@ $(eval $(call stage,scan,$(BUILD)/pdn/ipred.odb))
 $(eval $(call stage,global_place,$(BUILD)/scan/ipred.odb $(RULES)))
 $(eval $(call stage,stitch,$(BUILD)/global_place/ipred.odb))
 $(eval $(call stage,place,$(BUILD)/stitch/ipred.odb $(RULES)))
-$(eval $(call stage,cts,$(BUILD)/place/ipred.odb $(RULES)))
-$(eval $(call stage,grt,$(BUILD)/cts/ipred.odb $(RULES)))
+$(eval $(call stage,cts,$(BUILD)/place/ipred.odb $(RULES) $(TREE_RULES)))
+$(eval $(call stage,grt,$(BUILD)/cts/ipred.odb $(RULES) $(TREE_RULES)))
 $(eval $(call stage,route,$(BUILD)/grt/ipred.odb))
 $(eval $(call stage,final,$(BUILD)/route/ipred.odb))
 
-# Manufacturability rules, written from the kit and the floorplan
-$(RULES) &: $(STAMPS)/rules
+# Manufacturability rules, written from the kit and the floorplan. The
+# tree layers are a file of their own, read only by the tree and
+# global-route stages, so that they rerun no earlier stage.
+$(RULES) $(TREE_RULES) &: $(STAMPS)/rules
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/rules.tcl > $(LOGS)/rules.log 2>&1 || { tail -30 $(LOGS)/rules.log; exit 1; }
 
