@@ -6,7 +6,13 @@
 source flow/load.tcl
 load_stage place
 source $build_dir/rules/padding.tcl
-source $build_dir/rules/clock_layers.tcl
+source $build_dir/rules/clock_tree.tcl
+
+# The tree above the leaves is routed on the tree layers, so clock
+# wires are estimated there and not on the M5 of the constraints. The
+# leaf nets route lower, and the insertion delay read 24 ps more after
+# global route than here.
+set_wire_rc -clock -layers $clock_tree_layers
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -70,8 +76,8 @@ puts "cts: $gate_count macro clock gates at [dict size $channels] pin channels"
 
 # Trunk and H-tree buffers are placed here and legalized with the
 # leaf trees. The output net of each one is returned. BUFx12f repeats
-# an M5 wire faster than BUFx16f, whose larger input loads the wire
-# before it.
+# a wire faster than BUFx16f or BUFx24, which have the same input but
+# a larger output load of their own.
 set trunk_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 set tap_master   [$db findMaster BUFx16f_ASAP7_75t_SL]
 set trunk_nets   {}
@@ -95,13 +101,15 @@ set port_net   [$clock_port getNet]
 set sinks      [$port_net getITerms]
 
 # The trunk climbs from the clock pin to the middle row of the core
-# and runs east to its centre, with a repeater at most every 120 um.
+# and runs east to its centre, with a repeater at most every 160 um.
+# BUFx12f lines measured 0.34 ps a micron on M6 and 0.32 on M7 at
+# any spacing from 120 to 180 um, so the longer spacing saves a stage.
 set port_x   [expr {([[$clock_port getBBox] xMin] + [[$clock_port getBBox] xMax]) / 2}]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set rise     [expr {$centre_y - [$core yMin]}]
 set length   [expr {$rise + $centre_x - $port_x}]
-set segments [expr {int(ceil(double($length) / (120 * $dbu)))}]
+set segments [expr {int(ceil(double($length) / (160 * $dbu)))}]
 
 set net [clock_buffer clk_trunk_0 $port_net $port_x [$core yMin]]
 for {set step 1} {$step <= $segments} {incr step} {
@@ -159,11 +167,16 @@ foreach node $nodes {
 # Sinks to taps
 # ------------------------------------------------------------------
 
-proc tap_at {x y} {
-  global core core_width core_height tap
+proc tap_key {x y} {
+  global core core_width core_height
   set column [expr {min(3, max(0, int(4.0 * ($x - [$core xMin]) / $core_width)))}]
   set row    [expr {min(3, max(0, int(4.0 * ($y - [$core yMin]) / $core_height)))}]
-  return $tap($column,$row)
+  return $column,$row
+}
+
+proc tap_at {x y} {
+  global tap
+  return $tap([tap_key $x $y])
 }
 
 # Every flip-flop on clk moves to the tap of the sixteenth that holds
@@ -244,10 +257,18 @@ proc drive_groups {groups master prefix} {
   return $drivers
 }
 
-set leaf_master [$db findMaster BUFx12f_ASAP7_75t_SL]
-set mid_master  [$db findMaster BUFx16f_ASAP7_75t_SL]
-set leaf_count  0
-set mid_count   0
+# A tap with many mid buffers gets further tap buffers beside the
+# first, on the same input, each driving a group of mid buffers. The
+# heaviest taps set the balance target of every tap, and a single
+# BUFx16f took 32 ps to drive eight mid buffers against 23 ps for two.
+set leaf_master  [$db findMaster BUFx12f_ASAP7_75t_SL]
+set mid_master   [$db findMaster BUFx16f_ASAP7_75t_SL]
+set leaf_limit   32
+set mid_limit    8
+set tap_limit    4
+set leaf_count   0
+set mid_count    0
+set extra_taps   0
 foreach key [lsort [array names tap]] {
   set sinks {}
   foreach iterm [$tap($key) getITerms] {
@@ -256,15 +277,76 @@ foreach key [lsort [array names tap]] {
     lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
   set name   [string map {, _} $key]
-  set leaves [drive_groups [bisect $sinks 32] $leaf_master clk_leaf_$name]
-  set mids   [drive_groups [bisect $leaves 16] $mid_master clk_mid_$name]
-  foreach mid $mids {
+  set leaves [drive_groups [bisect $sinks $leaf_limit] $leaf_master clk_leaf_$name]
+  set mids   [drive_groups [bisect $leaves $mid_limit] $mid_master clk_mid_$name]
+
+  set first   [[$tap($key) getFirstOutput] getInst]
+  set input   [[$first findITerm A] getNet]
+  set outputs [list $tap($key)]
+  set groups  [bisect $mids $tap_limit]
+  foreach mid [lindex $groups 0] {
     [lindex $mid 0] connect $tap($key)
   }
+  foreach group [lrange $groups 1 end] {
+    lassign [$first getLocation] x y
+    set x [expr {$x + [$tap_master getWidth] * ([llength $outputs] + 0.5)}]
+    set output [clock_buffer clk_tap_${name}_[llength $outputs] $input $x $y $tap_master]
+    assign_ndr -ndr clock_trunk -net [$output getName]
+    foreach mid $group {
+      [lindex $mid 0] connect $output
+    }
+    lappend outputs $output
+    incr extra_taps
+  }
+  set tap_outputs($key) $outputs
   incr leaf_count [llength $leaves]
   incr mid_count  [llength $mids]
 }
-puts "cts: $leaf_count leaf buffers under $mid_count mid buffers"
+puts "cts: $leaf_count leaf buffers under $mid_count mid buffers, $extra_taps tap buffers added"
+
+# ------------------------------------------------------------------
+# Macro clock leaves
+# ------------------------------------------------------------------
+
+# A leaf buffer at each pin channel takes the clock at the input of
+# its tap buffers and drives the gates there. The macro clock pins then
+# arrive about one tap buffer ahead of their tap's flip-flops, which
+# the macro inputs' hold needs. Hung on a tap buffer's output, the east
+# transpose macros became the latest sinks. The leaf buffers are built
+# before the balance, which moves them with their tap buffers, so that
+# their load is counted in it.
+set macro_master [$db findMaster BUFx8_ASAP7_75t_SL]
+set index 0
+dict for {key gates} $channels {
+  set x 0
+  set y 0
+  foreach gate $gates {
+    lassign [$gate getLocation] gate_x gate_y
+    incr x $gate_x
+    incr y $gate_y
+  }
+  set x [expr {$x / [llength $gates]}]
+  set y [expr {$y / [llength $gates]}]
+
+  set buffer [odb::dbInst_create $block $macro_master clk_macro_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set key        [tap_key $x $y]
+  set tap_buffer [[$tap($key) getFirstOutput] getInst]
+  [$buffer findITerm A] connect [[$tap_buffer findITerm A] getNet]
+  lappend tap_macros($key) $buffer
+  set net [odb::dbNet_create $block clk_macro_${index}_out]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach gate $gates {
+    [$gate findITerm CLK] connect $net
+  }
+  incr index
+}
+
+# ------------------------------------------------------------------
+# Clock of the APB domain
+# ------------------------------------------------------------------
 
 # The pclk domain is small and gets a tree from the tree builder
 clock_tree_synthesis \
@@ -283,11 +365,11 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------
 
 # A tap with few flip-flops gets a shallow leaf tree. Each tap whose
-# flip-flops arrive early on average gets buffers at its root until it
-# lies within one buffer of the latest tap.
-proc tap_flops {net} {
+# flip-flops arrive early on average gets buffers ahead of its tap
+# buffers until it lies less than 10 ps below the latest tap.
+proc tap_flops {nets} {
   set pins  {}
-  set queue [list $net]
+  set queue $nets
   while {[llength $queue]} {
     set net   [lindex $queue 0]
     set queue [lrange $queue 1 end]
@@ -315,84 +397,52 @@ proc mean_arrival {pins} {
 
 set tap_pins [dict create]
 foreach key [array names tap] {
-  dict set tap_pins $key [tap_flops $tap($key)]
+  dict set tap_pins $key [tap_flops $tap_outputs($key)]
 }
 
-# The buffer goes beside the tap buffer and takes over all its loads
+# The buffer goes beside the tap buffers and drives their inputs and
+# the tap's macro leaf buffers only, so that its delay does not grow
+# with the tap's load. Behind a heavy tap's output it took 30 ps and
+# overshot the target.
 set delay_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 set delays 0
-proc delay_tap {net} {
-  global block delay_master delays
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { lassign [[$iterm getInst] getLocation] x y }
-  }
+proc delay_tap {key} {
+  global block delay_master delays tap_outputs tap_macros
+  set buffers [lmap net $tap_outputs($key) {[$net getFirstOutput] getInst}]
+  if {[info exists tap_macros($key)]} { lappend buffers {*}$tap_macros($key) }
+  lassign [[lindex $buffers 0] getLocation] x y
+  set input  [[[lindex $buffers 0] findITerm A] getNet]
   set inst   [odb::dbInst_create $block $delay_master clk_delay_$delays]
   set output [odb::dbNet_create $block clk_delay_${delays}_out]
   $output setSigType CLOCK
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $output
-    }
+  foreach buffer $buffers {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $output
   }
-  [$inst findITerm A] connect $net
+  [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
   incr delays
 }
 
 # The target stays that of the first round, and a tap gets a buffer
-# only while it lies more than half a buffer delay (about 14 ps) below
-# it, so that no tap overshoots and the others chase it.
+# only while it lies more than three quarters of a buffer delay (about
+# 14 ps) below it, so that no tap overshoots the target by more than a
+# few ps and sets a later one.
 for {set round 0} {$round < 8} {incr round} {
   set means [dict map {key pins} $tap_pins { mean_arrival $pins }]
   if {$round == 0} { set target [tcl::mathfunc::max {*}[dict values $means]] }
   set added 0
   dict for {key mean} $means {
-    if {$target - $mean < 7.0} continue
-    delay_tap $tap($key)
+    if {$target - $mean < 10.0} continue
+    delay_tap $key
     incr added
   }
   puts [format "cts: balance round %d, target %.1f ps, earliest tap %.1f ps, %d buffers added" \
     $round $target [tcl::mathfunc::min {*}[dict values $means]] $added]
   if {!$added} break
   estimate_parasitics -placement
-}
-
-# ------------------------------------------------------------------
-# Macro clock leaves
-# ------------------------------------------------------------------
-
-# A leaf buffer at each pin channel takes the clock from its tap,
-# ahead of any balance buffers, and drives the gates there. The path
-# through buffer, gate and channel wire is then about as long as a leaf
-# tree, and the macro clock pins arrive with the flip-flops or early,
-# which the macro inputs' hold needs.
-set macro_master [$db findMaster BUFx8_ASAP7_75t_SL]
-set index 0
-dict for {key gates} $channels {
-  set x 0
-  set y 0
-  foreach gate $gates {
-    lassign [$gate getLocation] gate_x gate_y
-    incr x $gate_x
-    incr y $gate_y
-  }
-  set x [expr {$x / [llength $gates]}]
-  set y [expr {$y / [llength $gates]}]
-
-  set buffer [odb::dbInst_create $block $macro_master clk_macro_$index]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [tap_at $x $y]
-  set net [odb::dbNet_create $block clk_macro_${index}_out]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  foreach gate $gates {
-    [$gate findITerm CLK] connect $net
-  }
-  incr index
 }
 
 detailed_placement
@@ -404,6 +454,7 @@ estimate_parasitics -placement
 
 set clock_tree_built 1
 read_flow_constraints
+set_wire_rc -clock -layers $clock_tree_layers
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
