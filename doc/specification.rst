@@ -872,26 +872,30 @@ media clock controller sits.
 
 The ``clk`` tree starts at the southwest corner. A trunk of placed buffers
 climbs from the clock pin to the middle row of the core and runs east to
-its centre, with a repeater at most every 120 um, and a balanced H-tree of
+its centre, with a repeater at most every 160 um, and a balanced H-tree of
 four levels reaches sixteen tap points, one at the centre of each sixteenth
 of the core. Trunk and H-tree repeaters are BUFx12f and the tap buffers
-BUFx16f. Every flip-flop is connected to the tap of its sixteenth, so that
-no leaf tree spans more than 106 x 53 um at the present outline. The flow
-builds each leaf tree itself in two levels: the flip-flops of a tap are
-halved across their longer side until a group holds at most 32, a BUFx12f
-leaf buffer at the centre of each group drives it, and the leaf buffers are
-grouped the same way, at most 16 under a BUFx16f mid buffer on the tap. The
-tree builder, which put a root buffer and two levels above its leaf buffers
-(about 125 ps below a tap), builds only the ``pclk`` tree. A tap with few
-flip-flops gets a shallower leaf tree than a full one, so buffers are added
-at its root until the mean arrival of its flip-flops lies within half a
-buffer delay (about 7 ps) of the latest tap.
+BUFx16f, and every net above the leaf level is routed on M6 and M7, the
+tree layers. Every flip-flop is connected to the tap of its sixteenth, so
+that no leaf tree spans more than 106 x 53 um at the present outline. The
+flow builds each leaf tree itself in two levels: the flip-flops of a tap
+are halved across their longer side until a group holds at most 32, a
+BUFx12f leaf buffer at the centre of each group drives it, and the leaf
+buffers are grouped the same way, at most 8 under a BUFx16f mid buffer. A
+tap with more than four mid buffers gets further tap buffers on the same
+input, each driving a group of them. The tree builder, which put a root
+buffer and two levels above its leaf buffers (about 125 ps below a tap),
+builds only the ``pclk`` tree. A tap with few flip-flops gets a shallower
+leaf tree than a full one, so buffers are added ahead of its tap buffers
+until the mean arrival of its flip-flops lies within half a buffer delay
+(about 7 ps) of the latest tap.
 
 The only clock gates are the 24 macro gates (ICGx8DC), one for each macro
 clock pin.
 Each is placed at the end of its macro pair's pin channel nearest the clock
-pin, and the gates of one channel share a leaf buffer that takes the clock
-from the tap, ahead of any balance buffers. The gates stay off the tap
+pin, and the gates of one channel share a leaf buffer on the input of the
+tap buffers. These leaf buffers are built before the balance, so that
+their load counts in it. The gates stay off the tap
 nets while the leaf trees are built, so that the tree builder does not
 count them as sinks. Leaf buffer, gate and channel wire together take
 about as long as a leaf tree, so the macro clock pins arrive with the
@@ -899,8 +903,9 @@ flip-flops or early, in the direction of the offset of section 4.4. Every
 macro clock pin (25 fF) is thus a sink of the tree from the start.
 
 The whole ``clk`` tree uses SLVT cells. Trunk and H-tree wires keep double
-spacing on M5 to M7 and the minimum width, because the kit's width tables
-allow no double width. The ``pclk`` tree is a small leaf tree in the
+spacing and the minimum width, because the next width that the kit's
+tables allow (0.16 um) does not fit between the reserved tracks of M6 and
+M7. The ``pclk`` tree is a small leaf tree in the
 control region.
 
 The insertion delay is estimated in the table below on the outline of the
@@ -978,6 +983,30 @@ limit. With the banks turned upside down, so that the clock pins lie at the
 gates (the data pins still facing their channels), they arrived at 338 to
 346 ps with 29 ps of slew at SS in a trial of the tree alone, and the flow
 now places them so.
+
+The tree on the tree layers was measured on the placement of run 17
+(97882e8) with the stages of 2c23003 (run 18). The table below sets it
+against the tree of run 17 at the slow corner. The project's clock check
+estimates every unrouted clock wire on M5, so it reads high at the tree
+stage.
+
+.. table:: Clock insertion on the tree layers at SS (run 18)
+
+   ==============================================  ============  ============
+   Figure                                          Run 17 tree   Run 18 tree
+   ==============================================  ============  ============
+   Insertion at the tree stage, M5 estimate        412.0 ps      390.5 ps
+   Insertion at the tree stage, tree layers        375.5 ps      344.8 ps
+   Skew at the tree stage, M5 estimate             56.3 ps       49.3 ps
+   Insertion after global route                    406.6 ps      368.8 ps
+   Skew after global route                         57.0 ps       52.7 ps
+   ==============================================  ============  ============
+
+Buffered lines of BUFx12f take 0.42 ps a micron on M5, 0.34 on M6 and
+0.32 on M7. After global route the insertion is 24 ps above the tree
+stage's figure, because the leaf nets route on M2 to M4 and the densest
+taps of the span filter, balanced late at the tree stage, become the
+latest sinks. The limit is missed by 19 ps there.
 
 5.5 Power grid
 --------------
@@ -1066,9 +1095,9 @@ the die origin, on M6 in y and on M7 in x.
 The reserved tracks become routing obstructions once the power grid is
 built, because the grid generator drops every strap that meets an
 obstruction. The padding is set before every legalization, in placement
-and after the clock tree. The global router restricts to M5 to M7 every
-clock net that reaches no register clock pin, which matches the definition
-above, and the detailed router keeps to its guides.
+and after the clock tree. The global router restricts to M6 and M7, inside the
+rule's range, every clock net that reaches no register clock pin, which
+matches the definition above, and the detailed router keeps to its guides.
 
 6 Timing
 ========

@@ -61,8 +61,9 @@ proc read_flow_constraints {} {
 
   source $platform_dir/setRC.tcl
 
-  # Clock wires are estimated on M5, where the tree is routed, and not
-  # at the platform's 51 ohm/um
+  # Clock wires are estimated on M5, the lowest layer of the clock
+  # rule, and not at the platform's 51 ohm/um. The tree stage sets the
+  # tree layers for its own nets.
   set_wire_rc -clock -layer M5
 }
 
