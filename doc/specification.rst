@@ -480,7 +480,9 @@ Each whole position forms every rounded kernel as one carry-save sum of
 six terms and the rounding constant 8, in sixteenths, over the samples a2,
 a, x, c and c2 from two below to two above the position. The constant
 fills the empty low bits of the first three terms, so the sum takes three
-carry-save levels. The terms are given in the table below.
+carry-save levels. The sum kinds leave the constant out, and the same
+[1 2 1] kernel then gives four times the unrounded sum. The terms are given
+in the table below.
 
 .. table:: Rounded kernels
 

@@ -73,23 +73,20 @@ module ipred_reffilt
 
   // Carry-propagate adders, built in one bank at the end of the module
   localparam int ADD_KERNEL   = 0;
-  localparam int ADD_TOTAL    = 40;
-  localparam int ADD_PAIR     = 80;
-  localparam int ADD_UPSAMPLE = 101;
-  localparam int ADD_RAMP     = 122;
-  localparam int ADD_H264     = 162;
-  localparam int ADD_MASK     = 187;
-  localparam int ADD_BEND     = 191;
-  localparam int ADD_SLOPE    = 193;
-  localparam int ADD_ROW      = 201;
-  localparam int ADDERS       = 202;
+  localparam int ADD_PAIR     = 40;
+  localparam int ADD_UPSAMPLE = 61;
+  localparam int ADD_RAMP     = 82;
+  localparam int ADD_H264     = 122;
+  localparam int ADD_MASK     = 147;
+  localparam int ADD_BEND     = 151;
+  localparam int ADD_SLOPE    = 153;
+  localparam int ADD_ROW      = 161;
+  localparam int ADDERS       = 162;
 
   // width of each adder
   function automatic int adder_width(int n);
-    if (n < ADD_TOTAL) begin
+    if (n < ADD_PAIR) begin
       return 14;
-    end else if (n < ADD_PAIR) begin
-      return 12;
     end else if (n < ADD_UPSAMPLE) begin
       return 11;
     end else if (n < ADD_H264) begin
@@ -586,8 +583,8 @@ module ipred_reffilt
 
   // Each sample is formed three times from its own registers, so that no
   // select or sample drives the whole neighbourhood. The kernels see every
-  // source, the sums and pairs never the AV1 corner, and the upsampling
-  // taps neither the corner nor the H.264 samples. The end samples are
+  // source, the pairs never the AV1 corner, and the upsampling taps
+  // neither the corner nor the H.264 samples. The end samples are
   // registered once for each group of eleven positions.
   localparam int COPIES = 3;
   localparam int GROUP  = 11;
@@ -665,14 +662,14 @@ module ipred_reffilt
     end
   end
 
-  logic [9:0] sample     [RAW_SPAN];
-  logic [9:0] sum_sample [RAW_SPAN];
-  logic [9:0] tap_sample [RAW_SPAN];
+  logic [9:0] sample      [RAW_SPAN];
+  logic [9:0] pair_sample [RAW_SPAN];
+  logic [9:0] tap_sample  [RAW_SPAN];
 
   for (genvar i = 0; i < RAW_SPAN; i++) begin : g_sample
-    assign sample[i]     = sample_copy[0][i];
-    assign sum_sample[i] = sample_copy[1][i];
-    assign tap_sample[i] = sample_copy[2][i];
+    assign sample[i]      = sample_copy[0][i];
+    assign pair_sample[i] = sample_copy[1][i];
+    assign tap_sample[i]  = sample_copy[2][i];
   end
 
   // ----------------------------------------------------------------
@@ -687,7 +684,8 @@ module ipred_reffilt
   // H.264 neighbours across an unavailable edge take the middle sample,
   // so 4a or 4c moves to the last two terms as 4x. The 8 is carried as
   // 3, 3 and 2 in the empty low bits of the first three terms, which
-  // saves a carry-save level.
+  // saves a carry-save level. The sum kinds take the [1 2 1] kernel
+  // without the 8, four times the unrounded sum, from the same adder.
   localparam int FIRST = 2;
   localparam int LAST  = RAW_SPAN - 3;
 
@@ -844,10 +842,8 @@ module ipred_reffilt
     logic [13:0] level2_carry;
     logic [13:0] level3_sum;
     logic [13:0] level3_carry;
+    logic        round;
     logic [13:0] kernel;
-    logic [11:0] total;
-    logic [11:0] total_sum;
-    logic [11:0] total_carry;
 
     assign far_lower = sample[i-2];
     assign lower     = sample[i-1];
@@ -855,9 +851,10 @@ module ipred_reffilt
     assign upper     = sample[i+1];
     assign far_upper = sample[i+2];
 
-    assign term[0] = ({14{use_lower}} & {2'b00, lower, 2'b00}) | 14'd3;
-    assign term[1] = {2'b00, middle, 2'b00} | 14'd3;
-    assign term[2] = ({14{use_upper}} & {2'b00, upper, 2'b00}) | 14'd2;
+    assign round   = !group_sum[G];
+    assign term[0] = ({14{use_lower}} & {2'b00, lower, 2'b00}) | {12'd0, round, round};
+    assign term[1] = {2'b00, middle, 2'b00} | {12'd0, round, round};
+    assign term[2] = ({14{use_upper}} & {2'b00, upper, 2'b00}) | {12'd0, round, 1'b0};
     assign term[3] = ({14{use_121}} & {2'b00, middle, 2'b00})
                    | ({14{use_565}} & {3'b000, middle, 1'b0});
     assign term[4] = ({14{use_565}} & {4'b0000, lower})
@@ -882,15 +879,7 @@ module ipred_reffilt
     assign addend_carry[ADD_KERNEL + i - FIRST] = 1'b0;
     assign kernel                               = 14'(add_result[ADD_KERNEL + i - FIRST]);
 
-    // unrounded [1 2 1] sum
-    assign total_sum   = 12'(carry_save_sum(32'(sum_sample[i-1]), 32'({sum_sample[i], 1'b0}), 32'(sum_sample[i+1])));
-    assign total_carry = 12'(carry_save_carry(32'(sum_sample[i-1]), 32'({sum_sample[i], 1'b0}), 32'(sum_sample[i+1])));
-    assign addend_a[ADD_TOTAL + i - FIRST]     = 16'(total_sum);
-    assign addend_b[ADD_TOTAL + i - FIRST]     = 16'(total_carry);
-    assign addend_carry[ADD_TOTAL + i - FIRST] = 1'b0;
-    assign total                               = 12'(add_result[ADD_TOTAL + i - FIRST]);
-
-    assign centre[i] = ({12{use_sum}} & total)
+    assign centre[i] = ({12{use_sum}} & kernel[13:2])
                      | ({12{use_raw}} & {middle, 2'b00})
                      | ({12{use_kernel}} & {kernel[13:4], 2'b00});
   end
@@ -949,8 +938,8 @@ module ipred_reffilt
     assign first_tap = first_at_corner ? tap_corner[i] : tap_sample[i-1];
     assign last_tap  = last_at_corner ? tap_corner[i] : tap_sample[i+2];
 
-    assign addend_a[ADD_PAIR + i - 2]     = 16'(sum_sample[i]);
-    assign addend_b[ADD_PAIR + i - 2]     = 16'(sum_sample[i+1]);
+    assign addend_a[ADD_PAIR + i - 2]     = 16'(pair_sample[i]);
+    assign addend_b[ADD_PAIR + i - 2]     = 16'(pair_sample[i+1]);
     assign addend_carry[ADD_PAIR + i - 2] = 1'b0;
     assign half_pair[i]                   = {add_result[ADD_PAIR + i - 2][10:0], 1'b0};
 
