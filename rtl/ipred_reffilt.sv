@@ -586,8 +586,19 @@ module ipred_reffilt
   // source, the pairs never the AV1 corner, and the upsampling taps
   // neither the corner nor the H.264 samples. The end samples are
   // registered once for each group of eleven positions.
-  localparam int COPIES = 3;
-  localparam int GROUP  = 11;
+  localparam int COPIES    = 3;
+  localparam int GROUP     = 11;
+  localparam int HALF_LAST = 22;
+
+  // Copies 1 and 2 feed only the halves, so each is built over the raw
+  // positions that the halves read.
+  function automatic int copy_first(int c);
+    return (c == 0) ? 0 : (c == 1) ? 2 : 1;
+  endfunction
+
+  function automatic int copy_last(int c);
+    return (c == 0) ? RAW_SPAN - 1 : (c == 1) ? HALF_LAST + 1 : HALF_LAST + 2;
+  endfunction
 
   logic [9:0] sample_copy   [COPIES][RAW_SPAN];
   logic [9:0] corner_sample [RAW_SPAN];
@@ -622,42 +633,52 @@ module ipred_reffilt
 
   for (genvar c = 0; c < COPIES; c++) begin : g_copy
     for (genvar g = 0; g < RAW_SPAN / GROUP; g++) begin : g_group
-      (* keep *) logic [9:0] top_end_copy;
-      (* keep *) logic [9:0] left_end_copy;
-
-      always_ff @(posedge clk) begin
-        if (advance) begin
-          top_end_copy  <= top_candidate[top_end[8:2]];
-          left_end_copy <= issue_left_end_sample;
+      if (g * GROUP > copy_last(c) || (g + 1) * GROUP <= copy_first(c)) begin : g_unused
+        for (genvar i = g * GROUP; i < (g + 1) * GROUP; i++) begin : g_position
+          assign sample_copy[c][i] = '0;
         end
-      end
-
-      for (genvar i = g * GROUP; i < (g + 1) * GROUP; i++) begin : g_position
-        (* keep *) logic raw_taken;
-        (* keep *) logic top_taken;
-        (* keep *) logic left_taken;
-        logic [9:0]      extra;
+      end else begin : g_used
+        (* keep *) logic [9:0] top_end_copy;
+        (* keep *) logic [9:0] left_end_copy;
 
         always_ff @(posedge clk) begin
           if (advance) begin
-            raw_taken  <= take_raw[i];
-            top_taken  <= take_top[i];
-            left_taken <= take_left[i];
+            top_end_copy  <= top_candidate[top_end[8:2]];
+            left_end_copy <= issue_left_end_sample;
           end
         end
 
-        if (c == 0) begin : g_corner
-          assign extra = corner_sample[i];
-        end else if (c == 1 && i >= 1 && i <= H264_SPAN) begin : g_h264
-          assign extra = h264_span[i];
-        end else begin : g_plain
-          assign extra = '0;
-        end
+        for (genvar i = g * GROUP; i < (g + 1) * GROUP; i++) begin : g_position
+          if (i < copy_first(c) || i > copy_last(c)) begin : g_unused
+            assign sample_copy[c][i] = '0;
+          end else begin : g_used
+            (* keep *) logic raw_taken;
+            (* keep *) logic top_taken;
+            (* keep *) logic left_taken;
+            logic [9:0]      extra;
 
-        assign sample_copy[c][i] = ({10{raw_taken}} & raw_span[i*10 +: 10])
-                                 | ({10{top_taken}} & top_end_copy)
-                                 | ({10{left_taken}} & left_end_copy)
-                                 | extra;
+            always_ff @(posedge clk) begin
+              if (advance) begin
+                raw_taken  <= take_raw[i];
+                top_taken  <= take_top[i];
+                left_taken <= take_left[i];
+              end
+            end
+
+            if (c == 0) begin : g_corner
+              assign extra = corner_sample[i];
+            end else if (c == 1 && i >= 1 && i <= H264_SPAN) begin : g_h264
+              assign extra = h264_span[i];
+            end else begin : g_plain
+              assign extra = '0;
+            end
+
+            assign sample_copy[c][i] = ({10{raw_taken}} & raw_span[i*10 +: 10])
+                                     | ({10{top_taken}} & top_end_copy)
+                                     | ({10{left_taken}} & left_end_copy)
+                                     | extra;
+          end
+        end
       end
     end
   end
@@ -887,8 +908,6 @@ module ipred_reffilt
   // ----------------------------------------------------------------
   // Half-sample values of the doubled arrays
   // ----------------------------------------------------------------
-  localparam int HALF_LAST = 22;
-
   logic [11:0] half_pair   [2:HALF_LAST];
   logic [11:0] half_upsample [2:HALF_LAST];
 
