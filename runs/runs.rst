@@ -55,6 +55,14 @@ A dash marks a figure that the run did not reach.
                                           placement
    17    97882e8, tree and global route   Global route    -276         -240         +4 tree     0         --     --
          on the run 17 placement                          after route  after route  +3 route
+   18    run 17 placement, stages of      Global route    -268         -235         +8 tree     0         --     --
+         2c23003 (tree on M6 and M7)                      after route  after route  -1 route
+   19    db2f6ca                          Detailed        -386         -138         --          --        --     45,273 cells, 48,874 placed
+                                          placement
+   19    db2f6ca, stages of 2c23003       Global route    -308         -225         +8 tree     0         --     --
+                                                          after route  after route  +2 route
+   20    834cd9d                          Detailed        -252         -130         --          --        --     44,960 cells, 48,429 placed
+                                          placement
    ====  ===============================  ==============  ===========  ===========  ==========  ========  =====  =============================
 
 The records are ``01_first_synthesis.rst``, ``02_first_placement.rst``,
@@ -64,7 +72,8 @@ The records are ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``09_placement_8a328c0.rst``, ``10_clock_tree_ab0ae24.rst``,
 ``11_global_route_8a328c0.rst``, ``12_ci_dry_run_84d0fff.rst``,
 ``13_abc_area_5c5c1a4.rst``, ``14_clock_tree_31eef7d.rst``,
-``15_placement_0349868.rst``, ``16_global_route_0349868.rst`` and
-``17_ci_dry_run_97882e8.rst``. Run 3 is the
+``15_placement_0349868.rst``, ``16_global_route_0349868.rst``,
+``17_ci_dry_run_97882e8.rst``, ``18_clock_tree_layers.rst``,
+``19_placement_db2f6ca.rst`` and ``20_placement_834cd9d.rst``. Run 3 is the
 first in which every bench run passes (loop 8 cycles, 2.0 samples a cycle on
 dependent 4x4 chains) and mutants were drawn (21 of 30 and 16 of 20 caught).
