@@ -986,8 +986,33 @@ module ipred_angle
     split = $signed({13'd0, u[7:0]}) - $signed({u[20:8], 8'd0});
   endfunction
 
+  // Side rules of a corner lane, one-hot from the shape
+  typedef struct packed {
+    logic a_only;
+    logic a_from_corner;
+    logic a_to_corner;
+    logic l_only;
+    logic two_sided;
+    logic main_v;
+    logic main_h;
+  } corner_rule_t;
+
+  function automatic corner_rule_t corner_rule(input logic [2:0] shape);
+    corner_rule_t rule;
+    rule.l_only        = (shape == SHAPE_L);
+    rule.a_from_corner = (shape == SHAPE_ZONE2) || (shape == SHAPE_MAIN_V) || (shape == SHAPE_TWO_SIDED);
+    rule.a_to_corner   = (shape == SHAPE_NEAR) || (shape == SHAPE_MAIN_H);
+    rule.a_only        = !rule.l_only && !rule.a_from_corner && !rule.a_to_corner;
+    rule.two_sided     = (shape == SHAPE_TWO_SIDED);
+    rule.main_v        = (shape == SHAPE_MAIN_V);
+    rule.main_h        = (shape == SHAPE_MAIN_H);
+    return rule;
+  endfunction
+
+  // Taps of a corner lane. Corners are never half-sample odd, and their
+  // side distance counts from the corner itself.
   function automatic place_t place(
-    input logic [2:0]         shape,
+    input corner_rule_t       rule,
     input logic signed [20:0] pa,
     input logic signed [20:0] pl,
     input logic signed [20:0] pb,
@@ -997,9 +1022,6 @@ module ipred_angle
     input logic               l_double,
     input logic signed [2:0]  a_next,
     input logic signed [2:0]  l_next,
-    input logic               parity,
-    input logic signed [10:0] threshold_a,
-    input logic signed [10:0] threshold_l,
     input logic               high_clamp,
     input logic signed [10:0] high_limit,
     input logic signed [10:0] high_value,
@@ -1021,7 +1043,7 @@ module ipred_angle
     logic               second_a;
     logic               high;
     logic               low;
-    logic signed [13:0] side_distance;
+    logic signed [12:0] side_distance;
     logic signed [11:0] clamp_distance;
     place_t             q;
 
@@ -1030,33 +1052,24 @@ module ipred_angle
     whole_b    = pb >>> 8;
     fraction_a = pa[7:3] ^ {5{a_invert}};
     fraction_l = pl[7:3] ^ {5{l_invert}};
-    tap_a      = a_double ? {whole_a[9:0], parity} : 11'(whole_a);
-    tap_l      = l_double ? {whole_l[9:0], parity} : 11'(whole_l);
+    tap_a      = a_double ? {whole_a[9:0], 1'b0} : 11'(whole_a);
+    tap_l      = l_double ? {whole_l[9:0], 1'b0} : 11'(whole_l);
     next_a     = tap_a + 11'(a_next);
     next_l     = tap_l + 11'(l_next);
-    main       = (shape == SHAPE_MAIN_V) || (shape == SHAPE_MAIN_H);
+    main       = rule.main_v || rule.main_h;
 
-    side_distance = (shape == SHAPE_TWO_SIDED) ? 14'(whole_l) - 14'(threshold_l) : 14'(whole_a) - 14'(threshold_a);
+    side_distance = rule.two_sided ? whole_l : whole_a;
 
-    case (shape)
-      SHAPE_L:                   use_a = 1'b0;
-      SHAPE_ZONE2, SHAPE_MAIN_V: use_a = side_distance >= 14'sd0;
-      SHAPE_NEAR, SHAPE_MAIN_H:  use_a = side_distance <= 14'sd0;
-      SHAPE_TWO_SIDED:           use_a = side_distance >= 14'sd0;
-      default:                   use_a = 1'b1;
-    endcase
+    use_a = rule.a_only || (rule.a_from_corner && side_distance >= 13'sd0)
+         || (rule.a_to_corner && side_distance <= 13'sd0);
 
     // HEVC main reference extended by the projected side
-    case (shape)
-      SHAPE_MAIN_V: second_a = side_distance >= -14'sd1;
-      SHAPE_MAIN_H: second_a = side_distance <= 14'sd1;
-      default:      second_a = use_a;
-    endcase
+    second_a = rule.main_v ? (side_distance >= -13'sd1) : rule.main_h ? (side_distance <= 13'sd1) : use_a;
 
     // Clamps come only with one-sided shapes, and never both in one block,
     // so the side is known from the shape.
     q.first        = use_a ? tap_a : tap_l;
-    clamp_distance = ((shape == SHAPE_L) ? 12'(tap_l) : 12'(tap_a)) - 12'(high_clamp ? high_limit : low_limit);
+    clamp_distance = (rule.l_only ? 12'(tap_l) : 12'(tap_a)) - 12'(high_clamp ? high_limit : low_limit);
     high           = high_clamp && (clamp_distance >= 12'sd0);
     low            = low_clamp && (clamp_distance <= 12'sd0);
 
@@ -1868,12 +1881,13 @@ module ipred_angle
     end
   end
 
-  logic signed [10:0] corner_first_q  [4];
-  logic signed [10:0] corner_second_q [4];
-  logic               corner_both_q   [4];
+  // The second tap of a corner counts toward the span only when its
+  // weight is not zero, so the corner registers hold the span's own taps.
+  logic signed [10:0] corner_first_q [4];
+  logic signed [10:0] corner_last_q  [4];
 
-  // shape of the block in one copy for each corner, for the same reason
-  (* keep *) logic [11:0] corner_shape_q;
+  // side rules of the block in one copy for each corner, for the same reason
+  (* keep *) corner_rule_t [3:0] corner_rule_q;
   (* keep *) logic [3:0]  corner_a_double_q;
   (* keep *) logic [3:0]  corner_l_double_q;
   (* keep *) logic [3:0]  corner_high_clamp_q;
@@ -1881,7 +1895,7 @@ module ipred_angle
 
   always_ff @(posedge clk) begin
     if (take) begin
-      corner_shape_q      <= {4{decoded.shape}};
+      corner_rule_q       <= {4{corner_rule(decoded.shape)}};
       corner_a_double_q   <= {4{decoded.a_double}};
       corner_l_double_q   <= {4{decoded.l_double}};
       corner_high_clamp_q <= {4{decoded.high_clamp}};
@@ -1892,17 +1906,16 @@ module ipred_angle
   for (genvar c = 0; c < 4; c++) begin : g_corner
     place_t q;
 
-    assign q = place(corner_shape_q[3*c +: 3], corner_a_q[c], corner_l_q[c], corner_b_q[c],
+    assign q = place(corner_rule_q[c], corner_a_q[c], corner_l_q[c], corner_b_q[c],
                      params_q.a_invert, params_q.l_invert, corner_a_double_q[c], corner_l_double_q[c],
-                     params_q.a_next, params_q.l_next, 1'b0, 11'sd0, 11'sd0,
+                     params_q.a_next, params_q.l_next,
                      corner_high_clamp_q[c], 11'(params_q.high_limit), 11'(params_q.high_value),
                      corner_low_clamp_q[c], 11'(params_q.low_limit), 11'(params_q.low_value));
 
     always_ff @(posedge clk) begin
       if (step) begin
-        corner_first_q[c]  <= q.first;
-        corner_second_q[c] <= q.second;
-        corner_both_q[c]   <= (q.fraction != 5'd0);
+        corner_first_q[c] <= q.first;
+        corner_last_q[c]  <= (q.fraction != 5'd0) ? q.second : q.first;
       end
     end
   end
@@ -1917,7 +1930,7 @@ module ipred_angle
 
   for (genvar c = 0; c < 4; c++) begin : g_corner_span
     assign span_tap[2*c]   = corner_first_q[c];
-    assign span_tap[2*c+1] = corner_both_q[c] ? corner_second_q[c] : corner_first_q[c];
+    assign span_tap[2*c+1] = corner_last_q[c];
   end
 
   always_comb begin
@@ -1993,38 +2006,41 @@ module ipred_angle
 
   // Whole samples crossed in each row, for the projected side. The count
   // is registered one-hot over its four negative values, which are the
-  // only ones with a side step.
-  logic signed [20:0] issue_a_value;
-  logic signed [20:0] issue_a_step;
-  logic               issue_main_v;
-  logic [10:0]        step3_q;
-  logic [3:0]         crossed [4];
-  logic [3:0]         s0_crossed [4];
+  // only ones with a side step. A take and the beat line each have their
+  // own sums, so that the take only selects.
+  logic              line_main_v;
+  logic [10:0]       take_step3;
+  logic [10:0]       step3_q;
+  logic [3:0]        crossed [4];
+  logic [3:0]        s0_crossed [4];
 
-  assign issue_a_value = take ? decoded.a_start : line3_q.a_value;
-  assign issue_a_step  = take ? decoded.a_step_y : params_q.a_step_y;
-  assign issue_main_v  = take ? (decoded.shape == SHAPE_MAIN_V) : (params_q.shape == SHAPE_MAIN_V);
+  assign line_main_v = (params_q.shape == SHAPE_MAIN_V);
+  assign take_step3  = 11'(decoded.a_step_y) + (11'(decoded.a_step_y) << 1);
 
   always_ff @(posedge clk) begin
     if (take) begin
-      step3_q <= 11'(decoded.a_step_y) + (11'(decoded.a_step_y) << 1);
+      step3_q <= take_step3;
     end
   end
 
   for (genvar r = 0; r < 4; r++) begin : g_crossing
-    logic [10:0] row_step;
-    logic [10:0] crossing;
-    logic [2:0]  whole;
+    logic [10:0] take_step;
+    logic [10:0] line_step;
+    logic [10:0] take_crossing;
+    logic [10:0] line_crossing;
 
     if (r == 3) begin : g_third
-      assign row_step = take ? 11'(decoded.a_step_y) + (11'(decoded.a_step_y) << 1) : step3_q;
+      assign take_step = take_step3;
+      assign line_step = step3_q;
     end else begin : g_near
-      assign row_step = 11'(21'(r) * issue_a_step);
+      assign take_step = 11'(21'(r) * decoded.a_step_y);
+      assign line_step = 11'(21'(r) * params_q.a_step_y);
     end
 
-    assign crossing   = 11'(issue_a_value[7:0]) + row_step;
-    assign whole      = crossing[10:8];
-    assign crossed[r] = {4{issue_main_v}} & side_select(4'($signed(whole)));
+    assign take_crossing = 11'(decoded.a_start[7:0]) + take_step;
+    assign line_crossing = 11'(line3_q.a_value[7:0]) + line_step;
+    assign crossed[r]    = take ? {4{take_main_v}} & side_select(4'($signed(take_crossing[10:8])))
+                                : {4{line_main_v}} & side_select(4'($signed(line_crossing[10:8])));
   end
 
   // Each copy of the shifts drives one part of the window's shifters,
