@@ -1676,25 +1676,23 @@ module ipred_angle
   // Whole samples crossed by the main position, from its fraction alone:
   // (a + d) >>> 8 minus a >>> 8 equals (a[7:0] + d) >>> 8. The count is
   // the step's own whole part, or one more when the fraction carries, so
-  // the side step is taken for both and the carry only selects. The side
+  // the side step is picked for both and the carry only selects. The
+  // carries are registered with the position they belong to. The side
   // step of the vertical modes is zero and only they have picks, so each
   // step is the OR of both terms.
-  (* keep *) logic [7:0] lead_fraction_q;
-  logic [8:0]         down_fraction;
-  logic [8:0]         last_fraction;
-  logic               down_carry;
-  logic               last_carry;
+  logic [7:0]         step_fraction;
+  logic [8:0]         take_down_fraction;
+  logic [8:0]         take_last_fraction;
+  logic [8:0]         step_down_fraction;
+  logic [8:0]         step_last_fraction;
+  logic               down_carry_q;
+  logic               last_carry_q;
   logic signed [20:0] down_side_low;
   logic signed [20:0] down_side_high;
-  logic signed [20:0] down_l_low;
-  logic signed [20:0] down_l_high;
+  logic signed [20:0] down_side;
 
   assign down_a        = value_a_q + down_a_step_q;
   assign last_a        = value_a_q + last_a_step_q;
-  assign down_fraction = 9'(lead_fraction_q) + 9'(down_a_step_q[7:0]);
-  assign last_fraction = 9'(lead_fraction_q) + 9'(last_a_step_q[7:0]);
-  assign down_carry    = down_fraction[8];
-  assign last_carry    = last_fraction[8];
   assign across_a      = column_a_q + (params_q.split_floor ? 21'sd0 : (params_q.a_step_x <<< 4));
   assign across_l      = column_l_q + (params_q.l_step_x <<< 4);
   assign tile_end      = (5'(lead_in_tile_q) + 5'd1) == (5'd1 << per_tile_log2);
@@ -1702,25 +1700,72 @@ module ipred_angle
 
   assign down_side_low  = side_pick(down_pick_low_q, minus_inverse_q, minus_inverse3_q) | down_l_step_q;
   assign down_side_high = side_pick(down_pick_high_q, minus_inverse_q, minus_inverse3_q) | down_l_step_q;
-  assign down_l_low     = value_l_q + down_side_low;
-  assign down_l_high    = value_l_q + down_side_high;
-  assign down_l         = down_carry ? down_l_high : down_l_low;
+  assign down_side      = down_carry_q ? down_side_high : down_side_low;
+
+  // The side row of the lead closes its loop in one cycle, so its adder
+  // is a kept Sklansky tree as well.
+  logic [20:0] down_half;
+  logic [20:0] down_generated  [6];
+  logic [20:0] down_propagated [6];
+
+  assign down_half          = value_l_q ^ down_side;
+  assign down_generated[0]  = value_l_q & down_side;
+  assign down_propagated[0] = down_half;
+
+  for (genvar l = 1; l <= 5; l++) begin : g_down_level
+    localparam int BLOCK = 1 << (l - 1);
+
+    for (genvar k = 0; k < 21; k++) begin : g_bit
+      localparam int LOWER = (k / (2 * BLOCK)) * (2 * BLOCK) + BLOCK - 1;
+
+      if ((k / BLOCK) % 2 == 1 && k < 20) begin : g_join
+        (* keep *) logic carry;
+
+        assign carry                  = down_generated[l-1][k] | (down_propagated[l-1][k] & down_generated[l-1][LOWER]);
+        assign down_generated[l][k]   = carry;
+
+        if (l < 5) begin : g_span
+          (* keep *) logic pass;
+
+          assign pass                  = down_propagated[l-1][k] & down_propagated[l-1][LOWER];
+          assign down_propagated[l][k] = pass;
+        end else begin : g_last
+          assign down_propagated[l][k] = 1'b0;
+        end
+      end else begin : g_pass
+        assign down_generated[l][k]  = down_generated[l-1][k];
+        assign down_propagated[l][k] = down_propagated[l-1][k];
+      end
+    end
+  end
+
+  assign down_l = down_half ^ {down_generated[5][19:0], 1'b0};
 
   assign lead_beat = {{lead_x_q, 4'd0}, {lead_y_q, 4'd0} + 6'(lead_in_tile_q << rows_log2), value_a_q, value_l_q};
 
-  // Fraction of the main position in a register of its own, which feeds
-  // only the two carries, so that they do not wait on the main fanout.
+  // fraction of the next main position, as value_a_q takes it on a step
+  always_comb begin
+    if (!tile_end) begin
+      step_fraction = down_a[7:0];
+    end else if (!row_end) begin
+      step_fraction = across_a[7:0];
+    end else begin
+      step_fraction = (lead_x_q == 2'd0) ? down_a[7:0] : row_a_q[7:0];
+    end
+  end
+
+  assign take_down_fraction = 9'(take_a[4][7:0]) + 9'(take_addend_a[SUM_STEP][7:0]);
+  assign take_last_fraction = 9'(take_a[4][7:0]) + 9'(take_sum[SUM_STEP][7:0]);
+  assign step_down_fraction = 9'(step_fraction) + 9'(down_a_step_q[7:0]);
+  assign step_last_fraction = 9'(step_fraction) + 9'(last_a_step_q[7:0]);
+
   always_ff @(posedge clk) begin
     if (take) begin
-      lead_fraction_q <= take_a[4][7:0];
+      down_carry_q <= take_down_fraction[8];
+      last_carry_q <= take_last_fraction[8];
     end else if (step) begin
-      if (!tile_end) begin
-        lead_fraction_q <= down_a[7:0];
-      end else if (!row_end) begin
-        lead_fraction_q <= across_a[7:0];
-      end else begin
-        lead_fraction_q <= (lead_x_q == 2'd0) ? down_a[7:0] : row_a_q[7:0];
-      end
+      down_carry_q <= step_down_fraction[8];
+      last_carry_q <= step_last_fraction[8];
     end
   end
 
@@ -1841,7 +1886,7 @@ module ipred_angle
 
   assign last_side_low  = side_pick(last_pick_low_q, minus_inverse_q, minus_inverse3_q) | last_l_step_q;
   assign last_side_high = side_pick(last_pick_high_q, minus_inverse_q, minus_inverse3_q) | last_l_step_q;
-  assign last_side      = last_carry ? last_side_high : last_side_low;
+  assign last_side      = last_carry_q ? last_side_high : last_side_low;
 
   for (genvar c = 0; c < 4; c++) begin : g_corner_sum
     localparam bit RIGHT = (c % 2) == 1;
@@ -1922,9 +1967,12 @@ module ipred_angle
 
   // Span of the beat from its corner lanes. Every pair of taps is compared
   // at once and the extremes are picked one-hot, ties to the lower index.
+  // The beat splits when any pair lies more than 39 apart, which holds
+  // exactly when the extremes do, so the split does not wait for them.
   logic signed [10:0] span_tap  [8];
   logic [7:0]         span_min;
   logic [7:0]         span_max;
+  logic               span_wide;
   logic signed [10:0] span_low;
   logic signed [10:0] span_high;
 
@@ -1934,19 +1982,26 @@ module ipred_angle
   end
 
   always_comb begin
-    span_min = '1;
-    span_max = '1;
+    logic signed [11:0] distance;
+
+    span_min  = '1;
+    span_max  = '1;
+    span_wide = 1'b0;
     for (int i = 0; i < 8; i++) begin
       for (int j = i + 1; j < 8; j++) begin
-        if (span_tap[j] < span_tap[i]) begin
+        distance = 12'(span_tap[j]) - 12'(span_tap[i]);
+        if (distance < 12'sd0) begin
           span_min[i] = 1'b0;
         end else begin
           span_min[j] = 1'b0;
         end
-        if (span_tap[j] > span_tap[i]) begin
+        if (distance > 12'sd0) begin
           span_max[i] = 1'b0;
         end else begin
           span_max[j] = 1'b0;
+        end
+        if (distance > 12'sd39 || distance < -12'sd39) begin
+          span_wide = 1'b1;
         end
       end
     end
@@ -1976,7 +2031,7 @@ module ipred_angle
       end else begin
         base_q        <= 10'(span_low);
         second_base_q <= 10'(span_high - 11'sd39);
-        split_q       <= (span_high - span_low) > 11'sd39;
+        split_q       <= span_wide;
       end
     end
   end
