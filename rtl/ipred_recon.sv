@@ -1063,28 +1063,37 @@ module ipred_recon
   // register's enable and the control flags. beat_ready is registered
   // from the next state of the flags it follows, and never waits on
   // recon_ready in the same cycle.
+  // The valid is registered twice, one copy for the port on the east
+  // edge and one for the flags and events here, so that the port copy
+  // carries no local load and can be placed beside the port.
+  (* keep *) logic              recon_valid_port;
+  (* keep *) logic              recon_valid_local;
+
   logic                         output_free;
   logic                         skid_valid;
   logic                         skid_valid_next;
   logic                         skid_last;
   logic [LANES*SAMPLE_BITS-1:0] skid_data;
 
-  assign output_free      = !recon_valid_q || recon_ready;
+  assign recon_valid_q    = recon_valid_port;
+  assign output_free      = !recon_valid_local || recon_ready;
   assign skid_valid_next  = !output_free && (skid_valid || fire);
   assign needs_resid_next = out_load ? out_head.block.resid : out_needs_resid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      recon_valid_q <= 1'b0;
-      recon_last    <= 1'b0;
-      skid_valid    <= 1'b0;
-      skid_last     <= 1'b0;
-      beat_ready    <= 1'b0;
-      cap_valid     <= 1'b0;
+      recon_valid_port  <= 1'b0;
+      recon_valid_local <= 1'b0;
+      recon_last        <= 1'b0;
+      skid_valid        <= 1'b0;
+      skid_last         <= 1'b0;
+      beat_ready        <= 1'b0;
+      cap_valid         <= 1'b0;
     end else begin
       if (output_free) begin
-        recon_valid_q <= skid_valid || fire;
-        recon_last    <= skid_valid ? skid_last : fire && beat_last;
+        recon_valid_port  <= skid_valid || fire;
+        recon_valid_local <= skid_valid || fire;
+        recon_last        <= skid_valid ? skid_last : fire && beat_last;
       end
       if (!skid_valid) begin
         skid_last <= beat_last;
@@ -1124,9 +1133,9 @@ module ipred_recon
       ev_block_done <= 1'b0;
     end else begin
       ev_resid_beat <= queue_pop;
-      ev_out_beat   <= recon_valid_q && recon_ready;
-      ev_stall      <= recon_valid_q && !recon_ready;
-      ev_block_done <= recon_valid_q && recon_ready && recon_last;
+      ev_out_beat   <= recon_valid_local && recon_ready;
+      ev_stall      <= recon_valid_local && !recon_ready;
+      ev_block_done <= recon_valid_local && recon_ready && recon_last;
     end
   end
 
