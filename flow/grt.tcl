@@ -35,12 +35,77 @@ global_route \
   -congestion_report_file $build_dir/grt/congestion.rpt \
   -verbose
 
+estimate_parasitics -global_routing
+
 # ------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------
 
-estimate_parasitics -global_routing
 report_clock_latency -clocks clk -include_internal_latency > $build_dir/grt/latency.rpt
+
+# Arrivals by tap, at the slow corner. The tree stage estimates every
+# clock wire on the tree layers, but the leaf nets route on M2 and M3,
+# so the taps rank differently here.
+proc clock_sinks {nets} {
+  set pins  {}
+  set queue $nets
+  while {[llength $queue]} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend queue $output }
+      } else {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set taps [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^clk_(h4|tap)_} [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  set column [expr {min(3, int(4.0 * ($x - [$core xMin]) / [$core dx]))}]
+  set row    [expr {min(3, int(4.0 * ($y - [$core yMin]) / [$core dy]))}]
+  dict lappend taps $column,$row [[$inst findITerm Y] getNet]
+}
+set report [open $build_dir/grt/taps.rpt w]
+puts $report "tap    sinks  mean (ps)  latest (ps)"
+foreach key [lsort [dict keys $taps]] {
+  set pins     [clock_sinks [dict get $taps $key]]
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  puts $report [format "%-5s %6d %10.1f %12.1f" $key [llength $pins] [mean_arrival $pins] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# Insertion and skew over the flip-flop and macro clock pins
+set arrivals {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+  if {[string match ICG* [$master getName]]} continue
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+set earliest [tcl::mathfunc::min {*}$arrivals]
+set latest   [tcl::mathfunc::max {*}$arrivals]
+set summary  [format "grt: insertion %.1f ps, earliest sink %.1f ps, skew %.1f ps" $latest $earliest [expr {$latest - $earliest}]]
+puts $report ""
+puts $report $summary
+puts $summary
+close $report
 report_clock_skew > $build_dir/grt/skew.rpt
 report_checks -path_delay max -sort_by_slack -group_path_count 10 -fields {fanout cap slew} \
   > $build_dir/grt/setup_paths.rpt
