@@ -253,7 +253,8 @@ prefix. The block size only selects among adder results, so no adder
 waits for it. The corner values (top-
 right, bottom-left and corner) leave after the second stage for the lanes'
 differences at edge 6, and the DC value and the slopes after the third for
-the products at edge 7. For H.264 Intra 8x8, whose DC uses filtered
+the products at edge 7, from four copies of their registers, one for each
+group of four lanes. For H.264 Intra 8x8, whose DC uses filtered
 samples, the filtered edge is taken as the plain edge sum plus a
 correction from the end samples and the rounded-off low bits.
 

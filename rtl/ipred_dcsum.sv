@@ -5,7 +5,9 @@
 
 module ipred_dcsum
   import ipred_pkg::*;
-(
+#(
+  parameter int COPIES = 4
+) (
   input  logic                                clk,
 
   // shift stage: the array and its block's controls
@@ -32,10 +34,10 @@ module ipred_dcsum
   output logic [11:0]                         corner_q,
 
   // products stage
-  output logic [11:0]                         dc_first_q,
-  output logic [11:0]                         dc_second_q,
-  output logic signed [14:0]                  plane_b_q,
-  output logic signed [14:0]                  plane_c_q,
+  output logic [COPIES*12-1:0]                dc_first_q,
+  output logic [COPIES*12-1:0]                dc_second_q,
+  output logic [COPIES*15-1:0]                plane_b_q,
+  output logic [COPIES*15-1:0]                plane_c_q,
   output logic signed [19:0]                  plane_extra_q,
   output logic                                parity_q
 );
@@ -945,13 +947,41 @@ module ipred_dcsum
   // ----------------------------------------------------------------
   // Stage C registers
   // ----------------------------------------------------------------
+  logic [11:0]        dc_first_next;
+  logic [11:0]        dc_second_next;
+  logic signed [14:0] plane_b_next;
+  logic signed [14:0] plane_c_next;
+
+  assign dc_first_next  = chroma_q ? {chroma_dc_q[0], 2'b00} : {dc, 2'b00};
+  assign dc_second_next = chroma_q ? {chroma_dc_q[1], 2'b00} : {dc, 2'b00};
+  assign plane_b_next   = slope_shift(scaled[0], slope_w_q);
+  assign plane_c_next   = slope_shift(scaled[1], slope_h_q);
+
   always_ff @(posedge clk) begin
-    dc_first_q    <= chroma_q ? {chroma_dc_q[0], 2'b00} : {dc, 2'b00};
-    dc_second_q   <= chroma_q ? {chroma_dc_q[1], 2'b00} : {dc, 2'b00};
-    plane_b_q     <= slope_shift(scaled[0], slope_w_q);
-    plane_c_q     <= slope_shift(scaled[1], slope_h_q);
     plane_extra_q <= $signed({5'd0, plane_a_b_q, 4'd0}) + 20'sd16;
     parity_q      <= parity_b_q;
+  end
+
+  // Each bit of these reaches nine partial-product rows in every lane, so
+  // they are registered once for each group of lanes. Every copy is a
+  // register of its own, so that synthesis keeps them apart.
+  for (genvar g = 0; g < COPIES; g++) begin : g_copy
+    (* keep *) logic [11:0] dc_first_copy;
+    (* keep *) logic [11:0] dc_second_copy;
+    (* keep *) logic [14:0] plane_b_copy;
+    (* keep *) logic [14:0] plane_c_copy;
+
+    always_ff @(posedge clk) begin
+      dc_first_copy  <= dc_first_next;
+      dc_second_copy <= dc_second_next;
+      plane_b_copy   <= plane_b_next;
+      plane_c_copy   <= plane_c_next;
+    end
+
+    assign dc_first_q[g*12 +: 12]  = dc_first_copy;
+    assign dc_second_q[g*12 +: 12] = dc_second_copy;
+    assign plane_b_q[g*15 +: 15]   = plane_b_copy;
+    assign plane_c_q[g*15 +: 15]   = plane_c_copy;
   end
 
 endmodule

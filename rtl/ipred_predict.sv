@@ -219,13 +219,13 @@ module ipred_predict
   // ----------------------------------------------------------------
   // DC, plane and corner constants
   // ----------------------------------------------------------------
-  logic [11:0]        dc_first;
-  logic [11:0]        dc_second;
+  logic [4*12-1:0]    dc_first;
+  logic [4*12-1:0]    dc_second;
   logic [11:0]        top_right;
   logic [11:0]        bottom_left;
   logic [11:0]        corner;
-  logic signed [14:0] plane_b;
-  logic signed [14:0] plane_c;
+  logic [4*15-1:0]    plane_b;
+  logic [4*15-1:0]    plane_c;
   logic signed [19:0] plane_extra;
   logic               parity;
 
@@ -558,7 +558,10 @@ module ipred_predict
       end
     end
 
-    assign constant = (s3_constant_select[l*2 +: 2] == 2'd2) ? dc_second : dc_first;
+    // one copy of the sums for every four lanes
+    localparam int GROUP = l / 4;
+
+    assign constant = (s3_constant_select[l*2 +: 2] == 2'd2) ? dc_second[GROUP*12 +: 12] : dc_first[GROUP*12 +: 12];
 
     always_comb begin
       if (s3_use_plane) begin
@@ -580,8 +583,8 @@ module ipred_predict
       .first_tap1    (first_tap1),
       .base_from     (base_from),
       .constant      (constant),
-      .plane_b       (plane_b),
-      .plane_c       (plane_c),
+      .plane_b       ($signed(plane_b[GROUP*15 +: 15])),
+      .plane_c       ($signed(plane_c[GROUP*15 +: 15])),
       .weight0       ($signed(s3_weight0[l*10 +: 10])),
       .weight2       ($signed(s3_weight2[l*10 +: 10])),
       .weight3       ($signed(s3_weight3[l*10 +: 10])),
