@@ -204,6 +204,8 @@ module ipred_tb;
   int block_total;
   int block_beats   [MAX_BLOCKS];
   int block_first   [MAX_BLOCKS];
+  int block_split   [MAX_BLOCKS];
+  logic [63:0] block_descriptor [MAX_BLOCKS];
   longint block_first_cycle [MAX_BLOCKS];
   longint block_last_cycle  [MAX_BLOCKS];
 
@@ -336,6 +338,41 @@ module ipred_tb;
     picture_block[picture_total] = block_total;
   endtask
 
+  // Split beats of the only blocks whose beats need two spans
+  function automatic int split_beats(input int format, input logic [63:0] word);
+    int mode;
+    int delta;
+    mode  = int'(word[41:36]);
+    delta = int'($signed(word[35:33]));
+    if (word[63:60] != KIND_INTRA)
+      return 0;
+
+    // VP9 D117
+    if (format == 2 && mode == 5 && word[57:55] == word[54:52]) begin
+      if (word[57:55] == 3'd4)
+        return 5;
+      if (word[57:55] == 3'd5)
+        return 21;
+    end
+
+    // AV1 pAngle 93 to 110, 16 to 64 wide and 64 tall
+    if (format == 3 && word[54:52] == 3'd6 && word[57:55] >= 3'd4) begin
+      if (mode == 1 && delta == 1)
+        return 24;
+      if (mode == 1 && delta == 2)
+        return 30;
+      if (mode == 1 && delta == 3)
+        return 31;
+      if (mode == 5 && delta == -3)
+        return 29;
+      if (mode == 5 && delta == -2)
+        return 27;
+      if (mode == 5 && delta == -1)
+        return 25;
+    end
+    return 0;
+  endfunction
+
   // Beat counts that the descriptors imply (W*H/16 a block) must match
   // the model's files, for cases whose blocks are all legal.
   task automatic check_case_consistent();
@@ -344,10 +381,12 @@ module ipred_tb;
     int          beats;
     int          resid;
     int          blocks;
+    int          format;
     picture = 0;
     beats = 0;
     resid = 0;
     blocks = 0;
+    format = 0;
     for (int k = 0; k < desc_total; k++) begin
       word = desc_words[k + 1];
       case (word[63:60])
@@ -356,9 +395,14 @@ module ipred_tb;
               picture_recon[picture] != beats)
             fail($sformatf("%s: picture start at descriptor %0d does not match the picture list", case_name, k));
           picture = picture + 1;
+          format = int'(word[59:57]);
         end
         KIND_SUPERBLOCK: ;
         KIND_INTRA, KIND_PASS: begin
+          if (blocks < MAX_BLOCKS) begin
+            block_split[blocks]      = split_beats(format, word);
+            block_descriptor[blocks] = word;
+          end
           beats  = beats + block_beat_count(word);
           blocks = blocks + 1;
           if (word[16])
@@ -832,6 +876,20 @@ module ipred_tb;
     check_drained(200, 1'b1);
     check_counters(block_total, recon_total, stalls_seen, last_picture_resid(), IRQ_PIC_DONE);
     expect_reg(REG_ERR_INFO, 32'h0, 32'hFF, "ERR_INFO");
+    check_block_cycles();
+  endtask
+
+  // With both sources and the output never held, a block of B beats and
+  // S split beats leaves its beats over exactly B + S cycles.
+  task automatic check_block_cycles();
+    longint cycles;
+    for (int k = 0; k < block_total; k++) begin
+      cycles = block_last_cycle[k] - block_first_cycle[k] + 1;
+      if (cycles != longint'(block_beats[k] + block_split[k]))
+        fail($sformatf("%s: block %0d (descriptor %h) leaves its %0d beats over %0d cycles, %0d expected with %0d split beats",
+                       case_name, k, block_descriptor[k], block_beats[k], cycles, block_beats[k] + block_split[k],
+                       block_split[k]));
+    end
   endtask
 
   task automatic check_picture(input int picture);
