@@ -47,3 +47,22 @@ it. After global route the insertion delay read 369.6 ps on the global
 route's parasitics (``grt/latency.rpt``) and 391.2 ps in the project's
 clock check, which estimates the clock wires on M5. No detailed route was
 started.
+
+The sign-off command's crossings and structure checks were tried on this
+placed database, with a copy of the configuration whose ``odb`` named it
+(not committed). Without entries, structure listed five unread APB inputs
+and crossings 97 unlisted crossings. With the ``[[crossing]]`` and
+``[[allow]]`` entries now in ``signoff/ipred.toml``::
+
+   PASS  structure    7 of 7 items passed, 66 s
+   FAIL  crossings    5 of 6 items passed, 203 s
+           fail reset/presetn: rst_n to u_core_reset.stage1: stage 1 of 2 (u_core_reset.stage1) must
+           feed one flip-flop of its own clock and nothing else, and feeds
+           u_core_reset.g_copy[0].stage2, u_core_reset.g_copy[1].stage2, u_core_reset.g_copy[2].stage2 and 6 more
+
+The nine second-stage copies of the core reset synchronizer became nine
+flip-flops in db2f6ca (synthesis had kept one before), and the scheme
+allows one. Building the copies as a third stage would add a cycle to the
+reset release, which the interface specification gives as two ``clk``
+cycles, so the change is left open (``signoff/pending``,
+``core_reset_crossing``).

@@ -112,3 +112,36 @@ load_ff   = 10
 name   = ["clk", "pclk", "rst_n", "presetn", "scan_mode", "scan_en"]
 modes  = ["func", "shift"]
 driver = "BUFx2_ASAP7_75t_R"
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.apb_req", "u_apb.u_alive_sync.q", "u_regs.apb_ack", "u_regs.core_alive", "u_regs.irq_pending"]
+reason = "APB request and acknowledge, the alive flag of each side and the interrupt level, each through two flip-flops of ipred_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn", "rst_n"]
+reason = "each reset port asserts asynchronously and is released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.apb_write", "u_apb.apb_addr", "u_apb.apb_wdata", "u_apb.apb_strb"]
+reason = "held by the bridge from the request until the acknowledge; the register file takes them only once the request has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.apb_err", "u_regs.apb_rdata"]
+reason = "held by the register file from the acknowledge until the request falls; the bridge takes them only once the acknowledge has passed its synchronizer"
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]", "pprot"]
+reason = "registers sit at word-aligned addresses and the protection type is not decoded (interface specification 5.1)"
