@@ -63,6 +63,14 @@ A dash marks a figure that the run did not reach.
                                                           after route  after route  +2 route
    20    834cd9d                          Detailed        -252         -130         --          --        --     44,960 cells, 48,429 placed
                                           placement
+   21    6f9e971                          Detailed        -224         -125         --          --        --     47,063 placed
+                                          placement
+   22    13620ca                          Detailed        -214         -118         --          --        --     43,960 cells, 46,947 placed
+                                          placement
+   22    13620ca, stages of 1fca5c3       Global route    -260         -194         +7 tree     0         --     --
+                                                          after route  after route  +4 route
+   23    e5ff7bf                          Detailed        -254         -122         --          --        --     44,024 cells, 46,896 placed
+                                          placement
    ====  ===============================  ==============  ===========  ===========  ==========  ========  =====  =============================
 
 The records are ``01_first_synthesis.rst``, ``02_first_placement.rst``,
@@ -74,6 +82,8 @@ The records are ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``13_abc_area_5c5c1a4.rst``, ``14_clock_tree_31eef7d.rst``,
 ``15_placement_0349868.rst``, ``16_global_route_0349868.rst``,
 ``17_ci_dry_run_97882e8.rst``, ``18_clock_tree_layers.rst``,
-``19_placement_db2f6ca.rst`` and ``20_placement_834cd9d.rst``. Run 3 is the
+``19_placement_db2f6ca.rst``, ``20_placement_834cd9d.rst``,
+``21_placement_6f9e971.rst``, ``22_placement_13620ca.rst`` and
+``23_placement_e5ff7bf.rst``. Run 3 is the
 first in which every bench run passes (loop 8 cycles, 2.0 samples a cycle on
 dependent 4x4 chains) and mutants were drawn (21 of 30 and 16 of 20 caught).
