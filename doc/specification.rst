@@ -870,6 +870,13 @@ pitch of 48 nm), with the south edge's three groups together.
 The clock pins are next to each other at the southwest corner, where the
 media clock controller sits.
 
+The handshake outputs ``desc_ready``, ``resid_ready`` and ``recon_valid``
+leave a register through the gate that forces them low from reset
+assertion. Global placement leaves both among the register's other loads,
+up to 250 um from the port (run 22), so before repair the gate and the
+cells that reach it over nets of at most two loads (the register, buffers
+and the reset copy) are moved beside the port and legalized there.
+
 5.4 Clock tree
 --------------
 
