@@ -36,3 +36,31 @@ edge part through the DC total's adders into ``dc_third_sum_q``, lost
 unchanged RTL. The TNS is 4.5 ns worse. Runs 20 to 23 show the same
 units moving by up to 40 ps between placements of near netlists, so only
 the lanes' change is read as a result of the copies.
+
+The tree and global route ran on this placement with the same stages::
+
+   [INFO RSZ-0032] Inserted 2651 hold buffers.
+   worst slack max -225.86      (after the tree)
+   worst slack min 7.94
+   Total         13059368       4334160           33.19%             0 /  0 /  0
+   grt: insertion 374.5 ps, earliest sink 314.0 ps, skew 60.5 ps
+   worst slack max -267.59      (after global route)
+   tns max -185901.81
+   worst slack min 3.53
+
+The insertion is 15 ps above run 22's on a core of the same size, so the
+tree's figure also moves with the placement.
+
+The place stage of 233df85 (handshake outputs beside their ports) then ran
+on this run's stitched database in a fresh clone of 56d76cb, whose other
+stages were this run's own, followed by the CI steps of the flow::
+
+   place: recon_valid with place61417, u_recon.recon_valid_q$_SDFFE_PN0P_, ... beside its pin
+   worst slack max -254.48
+   tns max -122262.21
+   check_flow: pass
+   PASS  placement    2 of 2 items passed, 102 s
+   PASS  exceptions   3 of 3 items passed, 295 s
+   PASS  constrained  19 of 19 items passed, 295 s
+   PASS  sdc          23 of 23 items passed, 296 s
+   check_floorplan: pass

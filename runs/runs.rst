@@ -71,6 +71,8 @@ A dash marks a figure that the run did not reach.
                                                           after route  after route  +4 route
    23    e5ff7bf                          Detailed        -254         -122         --          --        --     44,024 cells, 46,896 placed
                                           placement
+   23    e5ff7bf, stages of 1fca5c3       Global route    -268         -186         +8 tree     0         --     --
+                                                          after route  after route  +4 route
    ====  ===============================  ==============  ===========  ===========  ==========  ========  =====  =============================
 
 The records are ``01_first_synthesis.rst``, ``02_first_placement.rst``,
