@@ -204,8 +204,8 @@ synchronizers sit behind wrappers. The units are listed in the table below.
    ``ipred_predict``     Filter, window, angle generator, lanes and sum tree as one free-running
                          pipeline with an output queue, swap of main and side references,
                          projection of the side reference
-   ``ipred_recon``       Residual queue and transpose tile in four macros, residual add, clip,
-                         output stage
+   ``ipred_recon``       Residual queue, residual store of queued beats and transpose tiles in
+                         four macros, residual add, clip, output stage
    ``ipred_sram_sp``     Wrapper of ``fakeram_256x64`` with its clock gate
    ``ipred_sram_2p``     Wrapper of ``fakeregfile_64x64`` with its read and write clock gates
    ``ipred_clock_gate``  Wrapper of the kit's integrated clock gate
@@ -466,12 +466,12 @@ scoreboard (section 4.3) holds 16 blocks and reconstruction queues the
 commands of 8 blocks, which covers the blocks between intake and output at
 that rate.
 
-A tiled block whose residual beats come in column order needs every beat
-of its first tile before its first row leaves. Reconstruction takes
-residual beats only for the two blocks at the head of its residual command
-queue, so after a run of one-beat blocks such a block can wait up to 13
-cycles (the indep run of the testbench). This falls short of 16 samples a
-cycle and is listed in ``signoff/pending``.
+The sequencer's block queue holds 16 decoded blocks. The residual intake
+reads the residual shape of each block from that queue as soon as the
+block is decoded, ahead of the block's command, and keeps up to 16
+shapes. The residual beats are laid out one a cycle, in port order, in a
+ring of 64 places in the transpose macros (section 4.2), so the layout can
+run up to 64 beats ahead of the output.
 
 A block at the top of a superblock below the picture top passes in the
 same way while its last above unit can be read for the top corner store
@@ -489,11 +489,17 @@ block ahead of five beats or more.
 
 Two limits of the ports apply. The descriptor port takes one word a
 cycle, so a superblock start word between one-beat blocks costs one output
-cycle. A tiled column-ordered block (section 4.2) gives its first row only
-once its first tile of residuals is complete, and reconstruction takes the
-residual beats of a block only once it holds the block's command, at most
-8 blocks ahead of the output. Such a block after a run of small blocks
-waits for the residual beats that could not arrive earlier.
+cycle. The residual port takes one beat a cycle, and a block's beats are
+laid out only once its shape is known, so the layout gains on the output
+only from the first block of a picture (from its shape to its first output
+beat, 8 cycles in the indep run) and in cycles whose output beat takes no
+residual beat. A tiled column-ordered block (section 4.2) gives its first
+row five cycles after the last beat of its first tile is laid out, so it
+follows the block ahead without an idle cycle only when the layout is that
+tile's beats and five cycles ahead of the output, up to 21 for a 16x16
+tile. In the indep run the 64x64 block of the third AV1 picture, behind
+blocks that leave the layout 13 cycles ahead, waits 6 cycles, and this is
+listed in ``signoff/pending``.
 
 3.7 Reference filter
 --------------------
@@ -598,8 +604,8 @@ generator forms the range from registers.
 
 The 16 macros are used as given in the table below. A word of the above
 line or of an edge store holds the four samples of one unit (40 bits) and
-the unit's intra flag. A word of the transpose tile holds a 2x2 square of
-residuals (48 bits) or a quarter of a queued residual beat.
+the unit's intra flag. A word of the residual store holds a 2x2 square of
+a tile's residuals (48 bits) or a quarter of a queued residual beat.
 
 .. table:: Macro use
 
@@ -610,9 +616,9 @@ residuals (48 bits) or a quarter of a queued residual beat.
                                                  above, luma and chroma
    Edge stores     ``fakeregfile_64x64``  4      Bottom rows and right columns inside   32 of 64 each
                                                  the superblock, up to 128x128
-   Transpose tile  ``fakeregfile_64x64``  4      Two 16x16 tiles of column-ordered      64 of 64 each
-                                                 residuals and a queue of 32 other
-                                                 residual beats, 12 bits
+   Residual store  ``fakeregfile_64x64``  4      A ring of 64 places for queued         64 of 64 each
+                                                 residual beats and tiles of
+                                                 column-ordered residuals, 12 bits
    ==============  =====================  =====  =====================================  ================
 
 Each macro clock is gated by its access enable. The kit's model of
@@ -639,10 +645,12 @@ store). Samples are stored first in bits 9 to 0.
                    Cb 32 to 47, Cr 48 to 63) in the row or    intra flag
                    column macro, even or odd by u mod 2, at
                    address u div 2
-   Transpose tile  2x2 square at row pair r and column pair   Sample (2r + a, 2c + b) in bits
-                   c of tile t in macro (r + c) mod 4, at     12(2a + b) + 11 to 12(2a + b)
-                   address 16t + 2r + c div 4
-   Residual queue  Beat k (0 to 31) at address 32 + k of      Samples 2m, 2m + 1, 8 + 2m and
+   Tile            2x2 square at row pair r and column pair   Sample (2r + a, 2c + b) in bits
+                   c of a tile with first place p, in macro   12(2a + b) + 11 to 12(2a + b)
+                   (r + c) mod 4, at address (p + o) mod 64,
+                   o = 2r + c div 4 for 16-wide tiles, r for
+                   8-wide and r div 2 for 4-wide ones
+   Queued beat     Beat at place p, address p mod 64 of       Samples 2m, 2m + 1, 8 + 2m and
                    every macro                                9 + 2m of the beat in raster
                                                               order in macro m, 12 bits each
                                                               from bit 0
@@ -653,27 +661,32 @@ are read a cycle. The edge stores give 8 samples a cycle in each direction.
 In the transpose tile a column pair covers eight squares, two in each
 macro, so it is written in two cycles once its second column has arrived.
 A row pair is read in two cycles in the same way. The tile thus moves 16
-samples a cycle both ways, while the second tile is filled. Tiles 4 rows
+samples a cycle both ways, while the next tile is filled. Tiles 4 rows
 tall use macro (2r + c) mod 4 and tiles 4 columns wide use (r + 2c) mod 4,
 because one of their beats holds four squares, which must lie in four
 different macros. Column-ordered
 4x4 blocks need no tile, because one beat holds the whole block.
 
-Residual beats that need no tile, row-ordered beats and column-ordered 4x4
-beats, wait in the upper half of the same macros. A row-ordered block can
-thus run up to 32 beats ahead of its output, and the column beats of a tiled
-block behind it fill the tile before that block's prediction arrives. A
+The residual store is one ring of 64 places, each place one word in
+every macro. Residual beats that need no tile, row-ordered beats and
+column-ordered 4x4 beats, take one place each, and a tile takes as many
+places as it has beats, from 16 for a 16x16 tile to 2 for a 4x8 or 8x4
+one; the offsets o of the table above run from 0 to one less than that. A
 column-ordered 4x4 beat is put in raster order as it is written, so every
-queued beat is read back in the same way. The write ports take one beat a
-cycle for either use. The one exception is a queued beat that follows the
-last column pair of a 16-row tile, which waits a cycle while the lower half
-of that pair is written. Reads keep the order of the port. A full tile
-records the queue position at which it was completed and is read once every
-queued beat ahead of it has been read. The data of a read enters a queue of
-four beat registers at the third clock edge after the read is issued, and
-the residual add takes its beats from there. The second row of a 16-wide
-row pair enters that queue one edge after the first, so a read whose data
-would enter at that edge waits one cycle.
+queued beat is read back in the same way. Places are taken in port order.
+A tile starts only once the ring has room for all of its places and one of
+16 tile records is free, and its record, its first place and shape, is
+written with its last beat. The write ports take one beat a cycle for
+either use. The one exception is a queued beat that follows the last
+column pair of a 16-row tile, which waits a cycle while the lower half of
+that pair is written. Reads keep the order of the port, and a finished
+tile is read once the read place reaches its first place. The reads of a
+tile take its places in order, one a read, so every read frees one place.
+The data of a read enters a queue of five beat registers at the third
+clock edge after the read is issued, and the residual add takes its beats
+from there. The second row of a 16-wide row pair enters that queue one
+edge after the first, so a read whose data would enter at that edge waits
+one cycle.
 
 4.3 Neighbour hazards
 ---------------------

@@ -123,6 +123,9 @@ module ipred
   logic        cmd_valid;
   logic        cmd_ready;
   block_t      cmd_block;
+  logic        rsh_valid;
+  logic        rsh_ready;
+  block_t      rsh_block;
   logic        retire;
   logic        read_clear;
 
@@ -248,6 +251,9 @@ module ipred
     .cmd_valid    (cmd_valid),
     .cmd_ready    (cmd_ready),
     .cmd_block    (cmd_block),
+    .rsh_valid    (rsh_valid),
+    .rsh_ready    (rsh_ready),
+    .rsh_block    (rsh_block),
     .retire       (retire),
     .read_clear   (read_clear),
     .block_done   (ev_block_done),
@@ -372,6 +378,9 @@ module ipred
     .cmd_valid     (cmd_valid),
     .cmd_ready     (cmd_ready),
     .cmd           (cmd_block),
+    .rsh_valid     (rsh_valid),
+    .rsh_ready     (rsh_ready),
+    .rsh           (rsh_block),
     .beat_valid    (beat_valid),
     .beat_ready    (beat_ready),
     .beat_pred     (beat_pred),

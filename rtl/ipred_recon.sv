@@ -15,6 +15,10 @@ module ipred_recon
   output logic                               cmd_ready,
   input  block_t                             cmd,
 
+  input  logic                               rsh_valid,
+  output logic                               rsh_ready,
+  input  block_t                             rsh,
+
   input  logic                               beat_valid,
   output logic                               beat_ready,
   input  logic [LANES*SAMPLE_BITS-1:0]       beat_pred,
@@ -42,10 +46,18 @@ module ipred_recon
 );
 
   localparam int QUEUE_DEPTH  = 2;
-  localparam int READY_DEPTH  = 4;
+  localparam int READY_DEPTH  = 5;
   localparam int CMD_DEPTH    = 8;
   localparam int CMD_BITS     = $clog2(CMD_DEPTH);
-  localparam int RESID_DEPTH  = 2;
+  localparam int RESID_DEPTH  = 16;
+  localparam int RCMD_BITS    = $clog2(RESID_DEPTH);
+  // Residual store: one ring of 64 places in the four tile macros, each
+  // place one word a macro (16 samples). A queued beat takes one place
+  // and a tile as many places as it has beats.
+  localparam int STORE_DEPTH  = 64;
+  localparam int STORE_BITS   = $clog2(STORE_DEPTH);
+  localparam int TILE_RECORDS = 16;
+  localparam int RECORD_BITS  = $clog2(TILE_RECORDS);
   localparam int BEAT_BITS   = LANES * RESID_BITS;
   localparam int SQUARE_BITS = 4 * RESID_BITS;
 
@@ -58,6 +70,7 @@ module ipred_recon
 
   typedef logic [BEAT_BITS-1:0]   beat_t;
   typedef logic [CMD_BITS:0]      cmd_count_t;
+  typedef logic [RCMD_BITS:0]     rcmd_count_t;
   typedef logic [SQUARE_BITS-1:0] square_t;
 
   typedef struct packed {
@@ -80,6 +93,7 @@ module ipred_recon
     logic [3:0][1:0] pick;
     logic            upper;
     logic            writes;
+    logic            tile_start;
     logic            tile_end;
     logic            block_end;
   } beat_decode_t;
@@ -89,6 +103,19 @@ module ipred_recon
       MAP_DOUBLE_ROW: macro_of = {row[0], 1'b0} + col[1:0];
       MAP_DOUBLE_COL: macro_of = row[1:0] + {col[0], 1'b0};
       default:        macro_of = row[1:0] + col[1:0];
+    endcase
+  endfunction
+
+  // Place of a square's word in its tile, counted from the tile's first
+  // place. A tile of B beats uses places 0 to B-1 in every macro: rows of
+  // squares and the column half for 16-wide tiles, rows for 8-wide tiles,
+  // and row pairs for 4-wide tiles, whose map puts the two rows of a pair
+  // in macros two apart.
+  function automatic logic [3:0] offset_of(input logic [1:0] width_code, input logic [2:0] row, input logic [2:0] col);
+    case (width_code)
+      2'd2:    offset_of = {row, col[2]};
+      2'd1:    offset_of = 4'(row);
+      default: offset_of = 4'(row >> 1);
     endcase
   endfunction
 
@@ -109,6 +136,7 @@ module ipred_recon
     end
     decode_of.upper     = head.height_code == 2'd2 && tile_beat[0];
     decode_of.writes    = head.height_code != 2'd2 || tile_beat[0];
+    decode_of.tile_start = tile_beat == 4'd0;
     decode_of.tile_end  = tile_beat == head.tile_last;
     decode_of.block_end = beat == head.block_last;
   endfunction
@@ -136,14 +164,14 @@ module ipred_recon
   logic [CMD_BITS-1:0] out_cmd_write;
   logic [CMD_BITS-1:0] out_cmd_read;
   cmd_count_t          out_cmd_count;
-  cmd_count_t          resid_cmd_count;
+  rcmd_count_t         resid_cmd_count;
   logic       cmd_take;
   logic       out_cmd_push;
   logic       out_cmd_pop;
   logic       resid_cmd_push;
   logic       resid_cmd_pop;
   cmd_count_t          out_cmd_count_next;
-  cmd_count_t          resid_cmd_count_next;
+  rcmd_count_t         resid_cmd_count_next;
   out_cmd_t   out_head;
   out_cmd_t   out_current;
   logic       out_current_valid;
@@ -157,7 +185,8 @@ module ipred_recon
   logic       resid_head_valid;
   logic       resid_spare_valid;
 
-  // Block shape, decoded at intake
+  // Residual shape of a block, decoded as the block leaves the
+  // sequencer's queue, ahead of its command
   logic       cmd_tiled;
   logic [1:0] cmd_width_code;
   logic [1:0] cmd_height_code;
@@ -165,11 +194,11 @@ module ipred_recon
   logic [3:0] cmd_tile_last;
   logic [7:0] cmd_block_last;
 
-  assign cmd_tiled       = cmd.col_order && !(cmd.log2_w == 3'd2 && cmd.log2_h == 3'd2);
-  assign cmd_width_code  = (cmd.log2_w >= 3'd4) ? 2'd2 : 2'(cmd.log2_w - 3'd2);
-  assign cmd_height_code = (cmd.log2_h >= 3'd4) ? 2'd2 : 2'(cmd.log2_h - 3'd2);
+  assign cmd_tiled       = rsh.col_order && !(rsh.log2_w == 3'd2 && rsh.log2_h == 3'd2);
+  assign cmd_width_code  = (rsh.log2_w >= 3'd4) ? 2'd2 : 2'(rsh.log2_w - 3'd2);
+  assign cmd_height_code = (rsh.log2_h >= 3'd4) ? 2'd2 : 2'(rsh.log2_h - 3'd2);
   assign cmd_tile_last   = 4'((5'd1 << (3'(cmd_width_code) + 3'(cmd_height_code))) - 5'd1);
-  assign cmd_block_last  = 8'((9'd1 << (4'(cmd.log2_w) + 4'(cmd.log2_h) - 4'd4)) - 9'd1);
+  assign cmd_block_last  = 8'((9'd1 << (4'(rsh.log2_w) + 4'(rsh.log2_h) - 4'd4)) - 9'd1);
 
   always_comb begin
     if (cmd_height_code == 2'd0) begin
@@ -183,10 +212,10 @@ module ipred_recon
 
   assign cmd_take       = cmd_valid && cmd_ready;
   assign out_cmd_push   = cmd_take;
-  assign resid_cmd_push = cmd_take && cmd.resid;
+  assign resid_cmd_push = rsh_valid && rsh_ready && rsh.resid;
 
   assign out_cmd_count_next   = out_cmd_count + cmd_count_t'(out_cmd_push) - cmd_count_t'(out_cmd_pop);
-  assign resid_cmd_count_next = resid_cmd_count + cmd_count_t'(resid_cmd_push) - cmd_count_t'(resid_cmd_pop);
+  assign resid_cmd_count_next = resid_cmd_count + rcmd_count_t'(resid_cmd_push) - rcmd_count_t'(resid_cmd_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -195,12 +224,14 @@ module ipred_recon
       out_cmd_count   <= '0;
       resid_cmd_count <= '0;
       cmd_ready       <= 1'b0;
+      rsh_ready       <= 1'b0;
     end else begin
       out_cmd_write   <= out_cmd_write + CMD_BITS'(out_cmd_push);
       out_cmd_read    <= out_cmd_read + CMD_BITS'(out_cmd_pop);
       out_cmd_count   <= out_cmd_count_next;
       resid_cmd_count <= resid_cmd_count_next;
-      cmd_ready       <= out_cmd_count_next < cmd_count_t'(CMD_DEPTH) && resid_cmd_count_next < cmd_count_t'(RESID_DEPTH);
+      cmd_ready       <= out_cmd_count_next < cmd_count_t'(CMD_DEPTH);
+      rsh_ready       <= resid_cmd_count_next < rcmd_count_t'(RESID_DEPTH);
     end
   end
 
@@ -210,19 +241,41 @@ module ipred_recon
     end
   end
 
-  // The residual command queue is a head register and a spare, so that
-  // the shape fields reach the writes straight from registers.
-  assign resid_incoming    = {cmd.col_order, cmd_tiled, cmd_width_code, cmd_height_code, cmd_map,
+  // The residual command queue is a head register and a queue behind
+  // it, so that the shape fields reach the writes straight from
+  // registers.
+  resid_cmd_t           resid_queue [RESID_DEPTH];
+  logic [RCMD_BITS-1:0] resid_queue_read;
+  logic [RCMD_BITS-1:0] resid_queue_write;
+  logic                 resid_head_load;
+  logic                 resid_queue_push;
+  logic                 resid_queue_pop;
+
+  assign resid_incoming    = {rsh.col_order, cmd_tiled, cmd_width_code, cmd_height_code, cmd_map,
                               cmd_tile_last, cmd_block_last};
   assign resid_head_valid  = resid_cmd_count != '0;
-  assign resid_spare_valid = resid_cmd_count == cmd_count_t'(RESID_DEPTH);
+  assign resid_spare_valid = resid_cmd_count > rcmd_count_t'(1);
+  assign resid_spare       = resid_queue[resid_queue_read];
+  assign resid_head_load   = resid_cmd_pop || !resid_head_valid;
+  assign resid_queue_pop   = resid_head_load && resid_spare_valid;
+  assign resid_queue_push  = resid_cmd_push && !(resid_head_load && !resid_spare_valid);
 
   always_ff @(posedge clk) begin
-    if (resid_cmd_pop || !resid_head_valid) begin
+    if (!rst_n) begin
+      resid_queue_read  <= '0;
+      resid_queue_write <= '0;
+    end else begin
+      resid_queue_read  <= resid_queue_read + RCMD_BITS'(resid_queue_pop);
+      resid_queue_write <= resid_queue_write + RCMD_BITS'(resid_queue_push);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (resid_head_load) begin
       resid_head <= resid_spare_valid ? resid_spare : resid_incoming;
     end
-    if (!resid_spare_valid) begin
-      resid_spare <= resid_incoming;
+    if (resid_queue_push) begin
+      resid_queue[resid_queue_write] <= resid_incoming;
     end
   end
 
@@ -380,15 +433,30 @@ module ipred_recon
   assign tile_column     = head_decode.column;
 
   // ----------------------------------------------------------------
-  // Tile buffer state
+  // Residual store state
   // ----------------------------------------------------------------
-  logic       buffer_full [2];
-  logic [1:0] buffer_width_code [2];
-  logic [1:0] buffer_height_code [2];
-  logic [1:0] buffer_map [2];
-  logic [5:0] tile_mark [2];
-  logic       write_buffer;
-  logic       read_buffer;
+  // Places are counted in port order with one bit more than the ring
+  // needs. store_write is the first place after the last queued beat or
+  // finished tile, and a tile being written takes the places from there.
+  // store_read is the first place not yet read. A tile's reads take its
+  // places in order, so every read frees one place. Every finished tile
+  // leaves a record of its first place and shape for the reader.
+  typedef logic [STORE_BITS:0] place_t;
+
+  typedef struct packed {
+    place_t     base;
+    logic [1:0] width_code;
+    logic [1:0] height_code;
+    logic [1:0] map;
+  } tile_record_t;
+
+  place_t       store_write;
+  place_t       store_read;
+  place_t       store_write_next;
+  place_t       store_read_next;
+  logic [STORE_BITS:0] store_space_next;
+  logic [4:0]   tile_beats;
+  logic [4:0]   tile_beats_next;
 
   // Column pairs of 16-row tiles are written in two cycles. The lower
   // half is laid out with the upper half and waits here one cycle. The
@@ -397,26 +465,20 @@ module ipred_recon
   beat_t      column_hold;
   logic       lower_pending;
   square_t    lower_data [4];
-  logic [5:0] lower_addr [4];
+  logic [STORE_BITS-1:0] lower_addr [4];
 
   // ----------------------------------------------------------------
   // Residual director
   // ----------------------------------------------------------------
-  // Row-ordered beats, and column-ordered 4x4 beats, bypass the tile and
-  // queue in the upper half of the tile macros, one word a macro. They
-  // may run a whole queue ahead of their output, so that a tiled block
-  // behind them can fill its tile before the dependency loop needs it.
+  // Row-ordered beats, and column-ordered 4x4 beats, bypass the tile
+  // layout and take one place each. Beats and tiles may run a whole ring
+  // ahead of their output, so that a tiled block behind a run of short
+  // blocks can fill its first tile before its output is due. A tile
+  // starts once the ring has room for all of it and a record place is
+  // free.
   logic [2:0] ready_space;
   logic       ready_pop;
   logic       ready_room;
-  logic [5:0] direct_write;
-  logic [5:0] direct_read;
-  logic [5:0] direct_write_next;
-  logic [5:0] direct_read_next;
-  logic       direct_full;
-  logic       direct_full_next;
-  logic       write_full;
-  logic       write_full_next;
   logic       blocked;
   logic       lower_pending_next;
   logic       head_go;
@@ -445,13 +507,8 @@ module ipred_recon
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      direct_write <= '0;
-    end else begin
-      direct_write <= direct_write_next;
-    end
-  end
+  assign tile_beats      = 5'(resid_head.tile_last) + 5'd1;
+  assign tile_beats_next = 5'(resid_head_next.tile_last) + 5'd1;
 
   // ----------------------------------------------------------------
   // Tile and queue writes
@@ -587,7 +644,8 @@ module ipred_recon
     if (tiled && tile_upper) begin
       for (int m = 0; m < 4; m++) begin
         lower_data[m] <= lower_square[head_decode.pick[m]];
-        lower_addr[m] <= {1'b0, write_buffer, 3'(4 + head_decode.pick[m]), tile_column[2]};
+        lower_addr[m] <= store_write[STORE_BITS-1:0]
+                         + STORE_BITS'(offset_of(tile_width_code, 3'(4 + head_decode.pick[m]), tile_column));
       end
     end
   end
@@ -605,9 +663,9 @@ module ipred_recon
   // ----------------------------------------------------------------
   // Tile and queue reads
   // ----------------------------------------------------------------
-  // Reads follow the port order. A full tile goes next once every direct
-  // beat that came before it has been read, which its mark records. The
-  // choice of the next read is registered from the next state.
+  // Reads follow the port order. A finished tile goes next once the read
+  // place has reached its first place. The choice of the next read is
+  // registered from the next state.
   // The second row of a 16-wide row pair is pushed a cycle after the
   // first, so no read whose data would be pushed in that cycle is issued.
   logic [3:0]  read_count;
@@ -637,8 +695,8 @@ module ipred_recon
 
   assign ready_room = ready_space != 3'd0 || ready_pop;
 
-  assign read_width_code  = buffer_width_code[read_buffer];
-  assign read_height_code = buffer_height_code[read_buffer];
+  assign read_width_code  = record_head.width_code;
+  assign read_height_code = record_head.height_code;
   assign read_beats_mask  = (4'd1 << (3'(read_width_code) + 3'(read_height_code))) - 4'd1;
   assign read_last        = read_count == read_beats_mask;
   assign push_clash       = pair_issued && !(tile_next && read_width_code == 2'd2 && !read_count[0]);
@@ -662,89 +720,100 @@ module ipred_recon
           read_col[i] = 3'(i % 2);
         end
       endcase
-      read_macro[i] = tile_next ? macro_of(buffer_map[read_buffer], read_row[i], read_col[i]) : 2'(i);
+      read_macro[i] = tile_next ? macro_of(record_head.map, read_row[i], read_col[i]) : 2'(i);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_count  <= '0;
-      direct_read <= '0;
       pair_issued <= 1'b0;
     end else begin
       pair_issued <= tile_read_go && read_width_code == 2'd2 && read_count[0];
       if (tile_read_go) begin
         read_count <= read_last ? 4'd0 : read_count + 4'd1;
       end
-      direct_read <= direct_read_next;
     end
   end
 
   // ----------------------------------------------------------------
-  // Buffer handover
+  // Store handover
   // ----------------------------------------------------------------
-  logic       tile_write_done;
-  logic       write_buffer_next;
-  logic       read_buffer_next;
-  logic       buffer_full_next [2];
-  logic [5:0] tile_mark_next [2];
+  tile_record_t           tile_records [TILE_RECORDS];
+  tile_record_t           record_head;
+  tile_record_t           record_head_next;
+  tile_record_t           record_incoming;
+  logic [RECORD_BITS:0]   record_count;
+  logic [RECORD_BITS:0]   record_count_next;
+  logic [RECORD_BITS-1:0] record_read;
+  logic [RECORD_BITS-1:0] record_write;
+  logic                   record_push;
+  logic                   record_pop;
+  logic                   record_head_load;
+  logic                   record_queue_pop;
+  logic                   record_queue_push;
+  logic                   record_spare_valid;
+  logic                   tile_write_done;
+  logic                   tile_read_done;
 
-  assign tile_write_done   = tile_go && tile_beat_last;
-  assign write_buffer_next = write_buffer ^ tile_write_done;
-  assign read_buffer_next  = read_buffer ^ (tile_read_go && read_last);
-  assign direct_write_next = direct_write + 6'(direct_go);
-  assign direct_read_next  = direct_read + 6'(direct_read_go);
-  assign write_full_next   = buffer_full_next[write_buffer_next];
-  assign direct_full_next  = direct_write_next[5] != direct_read_next[5]
-                             && direct_write_next[4:0] == direct_read_next[4:0];
+  assign tile_write_done = tile_go && tile_beat_last;
+  assign tile_read_done  = tile_read_go && read_last;
+  assign record_push     = tile_write_done;
+  assign record_pop      = tile_read_done;
+  assign record_incoming = '{base: store_write, width_code: tile_width_code,
+                             height_code: tile_height_code, map: tile_map};
 
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      tile_mark_next[b] = tile_mark[b];
-      if (tile_write_done && write_buffer == 1'(b)) begin
-        buffer_full_next[b] = 1'b1;
-        tile_mark_next[b]   = direct_write;
-      end else if (tile_read_go && read_last && read_buffer == 1'(b)) begin
-        buffer_full_next[b] = 1'b0;
-      end else begin
-        buffer_full_next[b] = buffer_full[b];
-      end
-    end
-  end
+  assign store_write_next = store_write + place_t'(direct_go) + (tile_write_done ? place_t'(tile_beats) : '0);
+  // A tile's reads take its places in order, one a read, so every read
+  // frees one place.
+  assign store_read_next  = store_read + place_t'(read_go);
+  assign store_space_next = (STORE_BITS+1)'(STORE_DEPTH) - (store_write_next - store_read_next);
+
+  // The record queue is a head register and a queue behind it, like the
+  // residual commands.
+  assign record_count_next  = record_count + (RECORD_BITS+1)'(record_push) - (RECORD_BITS+1)'(record_pop);
+  assign record_spare_valid = record_count > (RECORD_BITS+1)'(1);
+  assign record_head_load   = record_pop || record_count == '0;
+  assign record_queue_pop   = record_head_load && record_spare_valid;
+  assign record_queue_push  = record_push && !(record_head_load && !record_spare_valid);
+  assign record_head_next   = record_head_load ? (record_spare_valid ? tile_records[record_read] : record_incoming)
+                                               : record_head;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_buffer   <= 1'b0;
-      read_buffer    <= 1'b0;
-      buffer_full[0] <= 1'b0;
-      buffer_full[1] <= 1'b0;
-      write_full     <= 1'b0;
-      direct_full    <= 1'b0;
+      store_write    <= '0;
+      store_read     <= '0;
+      record_count   <= '0;
+      record_read    <= '0;
+      record_write   <= '0;
       blocked        <= 1'b0;
       tile_next      <= 1'b0;
       direct_waiting <= 1'b0;
     end else begin
-      write_buffer   <= write_buffer_next;
-      read_buffer    <= read_buffer_next;
-      tile_next      <= buffer_full_next[read_buffer_next] && tile_mark_next[read_buffer_next] == direct_read_next;
-      direct_waiting <= direct_read_next != direct_write_next;
-      buffer_full[0] <= buffer_full_next[0];
-      buffer_full[1] <= buffer_full_next[1];
-      write_full     <= write_full_next;
-      direct_full    <= direct_full_next;
-      blocked        <= resid_head_next.tiled ? head_decode_next.writes && (write_full_next || lower_pending_next)
-                                              : direct_full_next || lower_pending_next;
+      store_write    <= store_write_next;
+      store_read     <= store_read_next;
+      record_count   <= record_count_next;
+      record_read    <= record_read + RECORD_BITS'(record_queue_pop);
+      record_write   <= record_write + RECORD_BITS'(record_queue_push);
+      tile_next      <= (tile_next && !tile_read_done)
+                        || (record_count_next != '0 && record_head_next.base == store_read_next);
+      direct_waiting <= store_read_next != store_write_next;
+      // A tile waits at its first beat until the ring holds all of it and
+      // its record has a place; later beats wait only for the lower half.
+      blocked        <= resid_head_next.tiled
+                        ? (head_decode_next.tile_start
+                           && ((store_space_next < (STORE_BITS+1)'(tile_beats_next))
+                               || record_count_next == (RECORD_BITS+1)'(TILE_RECORDS)))
+                          || (head_decode_next.writes && lower_pending_next)
+                        : store_space_next == '0 || lower_pending_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (tile_go && tile_writes) begin
-      buffer_width_code[write_buffer]  <= tile_width_code;
-      buffer_height_code[write_buffer] <= tile_height_code;
-      buffer_map[write_buffer]         <= tile_map;
+    record_head <= record_head_next;
+    if (record_queue_push) begin
+      tile_records[record_write] <= record_incoming;
     end
-    tile_mark[0] <= tile_mark_next[0];
-    tile_mark[1] <= tile_mark_next[1];
   end
 
   // ----------------------------------------------------------------
@@ -770,17 +839,19 @@ module ipred_recon
       if (lower_pending) begin
         macro_write_addr[m] = lower_addr[m];
       end else if (!tiled) begin
-        macro_write_addr[m] = {1'b1, direct_write[4:0]};
+        macro_write_addr[m] = store_write[STORE_BITS-1:0];
       end else begin
-        macro_write_addr[m] = {1'b0, write_buffer, write_row[head_decode.pick[m]],
-                               write_col[head_decode.pick[m]][2]};
+        macro_write_addr[m] = store_write[STORE_BITS-1:0]
+                            + STORE_BITS'(offset_of(tile_width_code, write_row[head_decode.pick[m]],
+                                                    write_col[head_decode.pick[m]]));
       end
 
       macro_read_addr[m] = '0;
       for (int i = 0; i < 4; i++) begin
         if (read_macro[i] == 2'(m)) begin
-          macro_read_addr[m] = tile_next ? {1'b0, read_buffer, read_row[i], read_col[i][2]}
-                                         : {1'b1, direct_read[4:0]};
+          macro_read_addr[m] = tile_next ? record_head.base[STORE_BITS-1:0]
+                                           + STORE_BITS'(offset_of(read_width_code, read_row[i], read_col[i]))
+                                         : store_read[STORE_BITS-1:0];
         end
       end
     end
@@ -934,17 +1005,20 @@ module ipred_recon
   // ----------------------------------------------------------------
   // Residual beats in output order
   // ----------------------------------------------------------------
-  // Four places behind a one-hot read pointer. A pop moves only the
+  // Five places behind a one-hot read pointer. A pop moves only the
   // pointer and the count, so the fire of a beat never reaches the
   // loads of the places. A place is written only once its beat has
-  // left, because the reads are issued against the free places.
+  // left, because the reads are issued against the free places. The
+  // fifth place lets the reads run far enough ahead that the first row
+  // of a 16-wide tile, which takes two reads, follows a queued beat
+  // without a gap.
   // Every group of four lanes keeps its own copy of the pointer, so
   // that each copy selects 48 bits.
   localparam int GROUPS = LANES / 4;
   localparam int GROUP_BITS = 4 * RESID_BITS;
 
   beat_t                  ready_beats [READY_DEPTH];
-  logic [1:0]             ready_write;
+  logic [2:0]             ready_write;
   (* keep *) logic [GROUPS-1:0][READY_DEPTH-1:0] ready_read;
   logic [2:0]             ready_count;
   logic [2:0]             ready_count_next;
@@ -965,7 +1039,7 @@ module ipred_recon
       ready_head_valid <= 1'b0;
     end else begin
       if (read_push) begin
-        ready_write <= ready_write + 2'd1;
+        ready_write <= (ready_write == 3'(READY_DEPTH - 1)) ? 3'd0 : ready_write + 3'd1;
       end
       if (ready_pop) begin
         for (int g = 0; g < GROUPS; g++) begin
@@ -979,7 +1053,7 @@ module ipred_recon
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < READY_DEPTH; e++) begin
-      if (read_push && ready_write == 2'(e)) begin
+      if (read_push && ready_write == 3'(e)) begin
         ready_beats[e] <= read_beat;
       end
     end

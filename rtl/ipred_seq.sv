@@ -24,6 +24,10 @@ module ipred_seq
   input  logic        cmd_ready,
   output block_t      cmd_block,
 
+  output logic        rsh_valid,
+  input  logic        rsh_ready,
+  output block_t      rsh_block,
+
   input  logic        retire,
   output logic        read_clear,
   input  logic        block_done,
@@ -40,6 +44,8 @@ module ipred_seq
 
   localparam int TABLE_DEPTH = 16;
   localparam int TABLE_BITS  = $clog2(TABLE_DEPTH);
+  localparam int QUEUE_DEPTH = 16;
+  localparam int QUEUE_BITS  = $clog2(QUEUE_DEPTH);
 
   // Region in 4-sample units, with the part of each edge that the block
   // reads (left rows left_y0 to read_y1, above columns above_x0 to read_x1)
@@ -264,16 +270,28 @@ module ipred_seq
   end
 
   // ----------------------------------------------------------------
-  // Block queue, read by reference assembly and reconstruction
+  // Block queue, read by reference assembly, by reconstruction and by
+  // the residual intake
   // ----------------------------------------------------------------
-  block_t      queue [4];
-  region_t     region_store [4];
-  region_t     new_region;
-  logic [1:0]  queue_tail;
-  logic [1:0]  asm_head;
-  logic [1:0]  cmd_head;
-  logic [2:0]  asm_count;
-  logic [2:0]  cmd_count;
+  // Each reader has its own head. The residual intake reads a block's
+  // shape as soon as it is decoded, so that the residual beats of a
+  // tiled block can be laid out while the blocks ahead of it are still
+  // being predicted. Sixteen entries let descriptors run that far ahead
+  // of the assembly while long blocks are output.
+  typedef logic [QUEUE_BITS-1:0] queue_ptr_t;
+  typedef logic [QUEUE_BITS:0]   queue_count_t;
+
+  block_t       queue [QUEUE_DEPTH];
+  region_t      region_store [QUEUE_DEPTH];
+  region_t      new_region;
+  queue_ptr_t   queue_tail;
+  queue_ptr_t   asm_head;
+  queue_ptr_t   cmd_head;
+  queue_ptr_t   rsh_head;
+  queue_count_t asm_count;
+  queue_count_t cmd_count;
+  queue_count_t rsh_count;
+  logic        rsh_pop;
   logic        queue_full;
   logic        block_push;
   logic        block_take;
@@ -283,33 +301,66 @@ module ipred_seq
   logic        asm_pop;
   logic        cmd_pop;
 
-  assign asm_block  = queue[asm_head];
-  assign cmd_block  = queue[cmd_head];
-  assign cmd_valid  = (cmd_count != 3'd0);
+  assign cmd_valid  = (cmd_count != '0);
   assign cmd_pop    = cmd_valid && cmd_ready;
-  assign queue_full = asm_count[2] || cmd_count[2];
+  assign rsh_valid  = (rsh_count != '0);
+  assign rsh_pop    = rsh_valid && rsh_ready;
+  assign queue_full = asm_count[QUEUE_BITS] || cmd_count[QUEUE_BITS] || rsh_count[QUEUE_BITS];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_tail <= '0;
       asm_head   <= '0;
       cmd_head   <= '0;
+      rsh_head   <= '0;
       asm_count  <= '0;
       cmd_count  <= '0;
+      rsh_count  <= '0;
     end else begin
       if (block_push) begin
-        queue_tail <= queue_tail + 2'd1;
+        queue_tail <= queue_tail + queue_ptr_t'(1);
       end
       if (asm_pop) begin
-        asm_head <= asm_head + 2'd1;
+        asm_head <= asm_head + queue_ptr_t'(1);
       end
       if (cmd_pop) begin
-        cmd_head <= cmd_head + 2'd1;
+        cmd_head <= cmd_head + queue_ptr_t'(1);
       end
-      asm_count <= asm_count + 3'(block_push) - 3'(asm_pop);
-      cmd_count <= cmd_count + 3'(block_push) - 3'(cmd_pop);
+      if (rsh_pop) begin
+        rsh_head <= rsh_head + queue_ptr_t'(1);
+      end
+      asm_count <= asm_count + queue_count_t'(block_push) - queue_count_t'(asm_pop);
+      cmd_count <= cmd_count + queue_count_t'(block_push) - queue_count_t'(cmd_pop);
+      rsh_count <= rsh_count + queue_count_t'(block_push) - queue_count_t'(rsh_pop);
     end
   end
+
+  // Every reader's head block is kept in a register of its own, loaded
+  // from the entry at the head or the one behind it, so that no reader
+  // waits on the queue's read select and a pop only picks between two
+  // registered candidates.
+  function automatic block_t queue_pick(input queue_ptr_t position);
+    queue_pick = (block_push && (queue_tail == position)) ? decoded_block : queue[position];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    asm_block <= asm_pop ? queue_pick(asm_head + queue_ptr_t'(1)) : queue_pick(asm_head);
+    cmd_block <= cmd_pop ? queue_pick(cmd_head + queue_ptr_t'(1)) : queue_pick(cmd_head);
+    rsh_block <= rsh_pop ? queue_pick(rsh_head + queue_ptr_t'(1)) : queue_pick(rsh_head);
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (asm_count == '0 || asm_block == queue[asm_head])
+        else $error("seq: assembly head register differs from the queue");
+      assert (cmd_count == '0 || cmd_block == queue[cmd_head])
+        else $error("seq: reconstruction head register differs from the queue");
+      assert (rsh_count == '0 || rsh_block == queue[rsh_head])
+        else $error("seq: residual head register differs from the queue");
+    end
+  end
+`endif
 
   always_ff @(posedge clk) begin
     if (block_push) begin
@@ -356,8 +407,8 @@ module ipred_seq
   region_t     step_region;
 
   always_comb begin
-    logic [1:0] head_next;
-    head_next   = asm_head + 2'd1;
+    queue_ptr_t head_next;
+    head_next   = asm_head + queue_ptr_t'(1);
     hold_region = (block_push && (asm_head == queue_tail)) ? decoded_region : region_store[asm_head];
     step_region = (block_push && (head_next == queue_tail)) ? decoded_region : region_store[head_next];
   end
@@ -452,7 +503,7 @@ module ipred_seq
     end
   end
 
-  assign asm_valid  = (asm_count != 3'd0) && (table_count != (TABLE_BITS+1)'(TABLE_DEPTH));
+  assign asm_valid  = (asm_count != '0) && (table_count != (TABLE_BITS+1)'(TABLE_DEPTH));
   assign asm_pop    = asm_valid && asm_ready;
 
   always_ff @(posedge clk) begin
@@ -483,7 +534,7 @@ module ipred_seq
   logic picture_legal_q;
 
   assign word_valid = (word_count != 2'd0);
-  assign drained    = (blocks_open == 6'd0) && (asm_count == 3'd0) && (cmd_count == 3'd0)
+  assign drained    = (blocks_open == 6'd0) && (asm_count == '0) && (cmd_count == '0) && (rsh_count == '0)
                    && (table_count == '0) && !decoded_valid;
   assign busy       = !drained;
 
