@@ -451,7 +451,8 @@ For a left-sourced sample the same sums are read in descending order.
 The lane count is 16, held in the package parameter ``LANES``. Both sample
 ports move 16 samples a beat, so the lanes give 16 samples a cycle on
 independent blocks (blocks that read no sample of a block still in the
-engine), ten times the rate of a dependent 4x4 chain. Lanes past
+engine), within the limits of the ports given at the end of this section,
+ten times the rate of a dependent 4x4 chain. Lanes past
 16 would add area and no throughput, although the requirement accepts 16 to
 24. Each lane holds two multipliers of a signed 15-bit operand by a signed
 9-bit weight (section 3.3).
