@@ -42,14 +42,16 @@ the added logic.
 
 The worst failing endpoint of each unit is given in the table below, from
 the placed database with placement parasitics and from the routed one with
-global-route parasitics (``slack_by_unit.tcl``, a script kept outside the
-repository). That script used to read the constraints without the built
-tree, so at global route its port budgets were taken from an ideal clock:
-output ports read about 350 ps worse than the flow's and input ports
-better. The ``scan_out`` failures of run 24's record (up to 197 ps after
-global route) were that error; with the tree's budgets ``scan_out[14]``
-meets by 167 ps in run 25. The global-route column below is taken with the
-corrected script, on run 25 and again on run 24's database.
+global-route parasitics (``scripts/slack_by_unit.tcl``). Until this run
+the script was kept outside the repository and read the constraints
+without the built tree, so at global route its port budgets were taken
+from an ideal clock: output ports read about 350 ps worse than the flow's
+and input ports better. The ``scan_out`` failures of run 24's record (up
+to 197 ps after global route) were that error; with the tree's budgets
+``scan_out[14]`` meets by 167 ps in run 25. The global-route columns below
+are taken with the committed script, on run 25 and again on run 24's
+database; on run 25 its worst slack and TNS equal the flow's. The
+registers of ``u_predict`` itself, its output queue, show as predict.
 
 .. table:: Worst endpoints of 3a8d79d (run 24) and a494c8b (run 25)
 
@@ -63,6 +65,7 @@ corrected script, on run 25 and again on run 24's database.
    seq         met                   met                   met                    -98.1, 45 failing
    refasm      -17.2, 33 failing     -11.4, 2 failing      -71.3, 316 failing     -83.2, 44 failing
    recon       -54.5 (cmd_ready)     -16.4, 4 failing      -63.1, 66 failing      -69.1, 124 failing
+   predict     met                   met                   -1.9, 3 failing        -14.0, 13 failing
    top         met                   met                   met                    met
    ==========  ====================  ====================  =====================  =====================
 
