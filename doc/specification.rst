@@ -92,12 +92,12 @@ Each domain has its own reset, asserted asynchronously at its port and
 released through a two-stage synchronizer in its own domain. The two
 synchronizers of the APB bridge (acknowledge and ``irq``) are cleared
 asynchronously by the synchronized APB reset. Every other flip-flop takes
-the synchronized reset synchronously or has no reset. The
-core synchronizer's second stage is built nine times over one first stage,
-one copy for each unit and one for each port side, because no single
-register reaches every reset load across the outline within a cycle. The
-copies load the same value on the same edge. This
-is because no scan flip-flop of the kit has an asynchronous reset. The only
+the synchronized reset synchronously or has no reset. This is because no
+scan flip-flop of the kit has an asynchronous reset. The core
+synchronizer's second stage is built nine times over one first stage, one
+copy for each unit and one for each port side, because no single register
+reaches every reset load across the outline within a cycle. The copies
+load the same value on the same edge. The only
 clock gates are those of the macros, so the synchronous reset reaches every
 register. Each reset must stay asserted for at least four cycles of its
 clock with the clock running.
@@ -250,8 +250,10 @@ the output stage.
    =====  ==================================================================
 
 The loop must close in at most 10 cycles without contention, that is with
-``recon_ready`` high and B's residual beats already taken, for column
-order into the transpose tile. A column-ordered tile can give its first
+B directly behind A, ``recon_ready`` high and B's residual beats already
+taken, for column order into the transpose tile. With other blocks
+between A and B the count is free, because B then reads A's samples from
+the stores (section 4.3). A column-ordered tile can give its first
 row only once its last column has arrived, so its residuals must run ahead
 of the output. Every span of a block, the first included, is selected from
 the window's copy of the array, so the wide coarse shift starts at a
@@ -450,9 +452,9 @@ For a left-sourced sample the same sums are read in descending order.
 
 The lane count is 16, held in the package parameter ``LANES``. Both sample
 ports move 16 samples a beat, so the lanes give 16 samples a cycle on
-independent blocks (blocks that read no sample of a block still in the
-engine), within the limits of the ports given at the end of this section,
-ten times the rate of a dependent 4x4 chain. Lanes past
+blocks that read no neighbour (section 3.2), within the limits of the
+ports given at the end of this section, ten times the rate of a dependent
+4x4 chain. Lanes past
 16 would add area and no throughput, although the requirement accepts 16 to
 24. Each lane holds two multipliers of a signed 15-bit operand by a signed
 9-bit weight (section 3.3).
@@ -486,7 +488,8 @@ A block that reads the stores is assembled in about five cycles from the
 cycle it is taken: plan, reads, settle under constrained intra prediction,
 and substitution. Its reads wait until every block ahead that uses the
 array has been taken by prediction, so the assembly is hidden behind a
-block ahead of five beats or more.
+block ahead of five beats or more. The idle cycles that such a block can
+take behind a shorter block are free.
 
 Two limits of the ports apply. The descriptor port takes one word a
 cycle, so a superblock start word between one-beat blocks costs one output
@@ -498,9 +501,7 @@ residual beat. A tiled column-ordered block (section 4.2) gives its first
 row five cycles after the last beat of its first tile is laid out, so it
 follows the block ahead without an idle cycle only when the layout is that
 tile's beats and five cycles ahead of the output, up to 21 for a 16x16
-tile. In the indep run the 64x64 block of the third AV1 picture, behind
-blocks that leave the layout 13 cycles ahead, waits 6 cycles, and this is
-listed in ``signoff/pending``.
+tile.
 
 3.7 Reference filter
 --------------------
