@@ -69,7 +69,8 @@
       "+test=resets",
       "+test=apb",
       "+test=workload",
-      "+test=indep"
+      "+test=indep",
+      "+test=forward"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2129,6 +2129,40 @@ def make_indep():
     return case
 
 
+def forward_edge_pictures(case, format, depth, pairs):
+    # Block A at (0, 0) reads nothing and takes one residual beat, and the
+    # 4x4 block B beside or below it reads only A's samples, which come
+    # through the forward path. Each pair follows a picture whose last block
+    # is assembled from every edge, so a substitution of B that kept that
+    # block's selects would give other samples. At full port rate B is
+    # taken one cycle after A, and the forward run takes it later.
+    for side, mode, delta, offset in pairs:
+        pic = PictureBuilder(case, format, depth, 64, 64, 64)
+        pic.superblock(0, 0)
+        for x, y in ((0, 0), (8, 0), (0, 8)):
+            ramp_block(pic, 0, x, y, 8, 8)
+        pic.intra(0, 8, 8, 4, 4, 0, resid=False, col_order=False)
+        pic.end()
+
+        pic = PictureBuilder(case, format, depth, 64, 64, 64)
+        pic.superblock(0, 0)
+        pic.intra(0, 0, 0, 4, 4, 0, col_order=False, strong_residual=True)
+        case.beats[-1] = pack_samples([offset] * 16, 12)
+        x, y = (4, 0) if side == "left" else (0, 4)
+        pic.intra(0, x, y, 4, 4, mode, delta, resid=False, col_order=False)
+        pic.end()
+
+
+def make_forward():
+    case = Case("forward", 1021)
+    forward_edge_pictures(case, HEVC, 8, [("left", 34, 0, 69), ("above", 2, 0, 69), ("above", 10, 0, -45)])
+    forward_edge_pictures(case, AV1, 10, [("left", 1, -1, -17), ("left", 3, 0, 150), ("left", 2, 0, -17),
+                                          ("left", 9, 0, 150), ("above", 7, 0, 150), ("above", 2, 0, -17),
+                                          ("above", 9, 0, -17)])
+    case.finish()
+    return case
+
+
 def require(case, items):
     missing = [item for item in items if item not in case.coverage]
     if missing:
@@ -2218,7 +2252,7 @@ def summary(case):
 
 
 MAKERS = [make_hevc, make_h264, make_vp9, make_av1, make_avs2, make_mixed, make_errors, make_reset,
-          make_workload, make_indep]
+          make_workload, make_indep, make_forward]
 
 
 def main():

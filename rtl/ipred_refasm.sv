@@ -390,6 +390,7 @@ module ipred_refasm
   logic [1:0]  line_stage_group [3];
   logic        corner_stage_valid;
   logic        fetch_done;
+  logic        plan_late;
 
   // Reads go by unit pair (line buffer: by group of eight units). A pair
   // that the block ahead covers completely is not read at all.
@@ -450,7 +451,10 @@ module ipred_refasm
     corner_read_diagonal = b_diagonal;
     line_corner_unit     = b_line_base + b_x - 11'd1;
 
-    fetch_done = (state == FETCH) && (left_pending == '0) && (above_pending == '0)
+    // FETCH lasts two cycles at least, because the slot modes load from
+    // the plan a cycle after PLAN and the substitution selects a cycle
+    // after the modes
+    fetch_done = (state == FETCH) && !plan_late && (left_pending == '0) && (above_pending == '0)
               && !corner_wanted && (column_stage_valid == '0) && (row_stage_valid == '0) && (line_stage_valid == '0)
               && !corner_stage_valid;
   end
@@ -701,6 +705,7 @@ module ipred_refasm
       left_pending_any   <= 1'b0;
       above_pending_any  <= 1'b0;
       plan_q             <= 1'b0;
+      plan_late          <= 1'b0;
       reading_q          <= 1'b0;
       array_free_q       <= 1'b1;
       column_stage_valid <= '0;
@@ -715,6 +720,7 @@ module ipred_refasm
 
       // Copies of the state for the read enables
       plan_q       <= accept && !asm_bypass;
+      plan_late    <= plan_q;
       reading_q    <= (accept && !asm_bypass) || ((state == PLAN) && !too_late) || restart
                    || ((state == FETCH) && !fetch_done);
       array_free_q <= !slots_offered_next && (fill_offered_next == 2'd0);
@@ -1555,8 +1561,14 @@ module ipred_refasm
   assign blk_valid = present_valid;
 
 `ifndef SYNTHESIS
+  // Selects of the substitution against the modes they were taken from
+  logic [SCAN-1:0] own_before;
+
   always_ff @(posedge clk) begin
+    own_before <= own;
     if (rst_n) begin
+      assert (!substitute_now || (own == own_before))
+        else $error("refasm: substitution selects taken from other slot modes");
       assert (plan_q == (state == PLAN))
         else $error("refasm: plan copy differs from the state");
       assert (plan_load == (state == PLAN))

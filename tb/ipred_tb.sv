@@ -1026,6 +1026,74 @@ module ipred_tb;
   endtask
 
   // ================================================================
+  // Forward edge run
+  // ================================================================
+  // Each pair of pictures of the forward case is a picture that leaves
+  // the reference assembly with every edge read, then a picture whose
+  // block B reads only the block A just ahead of it. The pair is run once
+  // for each hold of B's descriptor, so that B is taken 1 to 24 cycles
+  // after A, and every output beat is checked.
+  localparam int FORWARD_HOLDS = 24;
+
+  task automatic run_forward();
+    int     a_word;
+    int     b_word;
+    longint a_cycle;
+    longint b_cycle;
+    int     distance;
+    bit     seen [1:FORWARD_HOLDS];
+
+    load_case("forward");
+    check_case_consistent();
+    irq_must_be_low = 1'b1;
+    desc_gap_pct = 0;
+    resid_gap_pct = 0;
+    recon_ready_pct = 100;
+    stall_burst_per_mille = 0;
+    if (picture_total % 2 != 0 || picture_total == 0)
+      fail($sformatf("forward: %0d pictures, pairs expected", picture_total));
+    @(negedge clk);
+
+    for (int p = 0; p + 1 < picture_total; p += 2) begin
+      a_word = picture_desc[p + 1] + 2;
+      b_word = a_word + 1;
+      foreach (seen[d])
+        seen[d] = 1'b0;
+      for (int target = 1; target <= FORWARD_HOLDS; target++) begin
+        start_streams(p, p + 1);
+        wait_outputs(picture_recon[p + 1]);
+
+        // A descriptor released at a falling edge is taken at the second
+        // rising edge after it
+        extend_streams(p + 2);
+        if (target > 1)
+          desc_stop = b_word;
+        while (desc_next <= a_word)
+          @(negedge clk);
+        a_cycle = cycle;
+        if (target > 1)
+          repeat (target - 2)
+            @(negedge clk);
+        desc_stop = picture_desc[p + 2];
+        while (desc_next <= b_word)
+          @(negedge clk);
+        b_cycle = cycle;
+        wait_outputs(picture_recon[p + 2]);
+        distance = int'(b_cycle - a_cycle);
+        if (distance >= 1 && distance <= FORWARD_HOLDS)
+          seen[distance] = 1'b1;
+      end
+      for (int d = 1; d <= FORWARD_HOLDS; d++)
+        if (!seen[d])
+          fail($sformatf("forward: pictures %0d and %0d: B never taken %0d cycles after A", p, p + 1, d));
+      $display("forward: pictures %0d and %0d (descriptor %h) run with B taken 1 to %0d cycles after A",
+               p, p + 1, desc_words[b_word + 1], FORWARD_HOLDS);
+    end
+
+    check_drained(200, 1'b1);
+  endtask
+
+  // ================================================================
   // Stress run
   // ================================================================
   task automatic run_stress();
@@ -2538,6 +2606,7 @@ module ipred_tb;
       "apb":      run_apb();
       "workload": run_workload();
       "indep":    run_indep();
+      "forward":  run_forward();
       default:    fail($sformatf("unknown test '%s'", test_name));
     endcase
 
