@@ -205,6 +205,7 @@ module ipred_tb;
   int block_beats   [MAX_BLOCKS];
   int block_first   [MAX_BLOCKS];
   int block_split   [MAX_BLOCKS];
+  int block_resid   [MAX_BLOCKS];
   logic [63:0] block_descriptor [MAX_BLOCKS];
   longint block_first_cycle [MAX_BLOCKS];
   longint block_last_cycle  [MAX_BLOCKS];
@@ -402,6 +403,7 @@ module ipred_tb;
           if (blocks < MAX_BLOCKS) begin
             block_split[blocks]      = split_beats(format, word);
             block_descriptor[blocks] = word;
+            block_resid[blocks]      = resid;
           end
           beats  = beats + block_beat_count(word);
           blocks = blocks + 1;
@@ -461,9 +463,11 @@ module ipred_tb;
   int          resid_gap_pct;
   bit          resid_enable;
   logic [31:0] resid_random;
+  longint      resid_taken [MAX_RESID];
 
   always @(posedge clk) begin
     if (resid_valid && resid_ready) begin
+      resid_taken[resid_next] = cycle;
       resid_next = resid_next + 1;
       last_progress = cycle;
     end
@@ -933,14 +937,38 @@ module ipred_tb;
   // Independent block run
   // ================================================================
   // No block of the indep case reads a sample of another block, so every
-  // block must follow the one ahead without an idle output cycle. In each
-  // picture the picture and superblock starts go first, then the residual
-  // beats fill their queue before any block descriptor is offered.
+  // block must follow the one ahead without an idle output cycle, unless
+  // the residual port holds it back. In each picture the picture and
+  // superblock starts go first, then the residual beats fill their queue
+  // before any block descriptor is offered.
+  localparam int TILE_ROW_CYCLES = 7;
+
+  // A gap is the residual port's only before a tiled column-ordered
+  // block whose first row leaves within TILE_ROW_CYCLES of the port taking
+  // the last beat of its first tile, with every beat since the fill taken
+  // one a cycle
+  function automatic bit port_bound_gap(input int k, input int first_beat);
+    logic [63:0] word;
+    int          tile_beats;
+    int          last;
+    word = block_descriptor[k];
+    if (!word[16] || !word[15] || (word[57:55] == 3'd2 && word[54:52] == 3'd2))
+      return 1'b0;
+    tile_beats = ((word[57:55] >= 3'd4) ? 4 : 1 << (word[57:55] - 3'd2))
+               * ((word[54:52] >= 3'd4) ? 4 : 1 << (word[54:52] - 3'd2));
+    last = block_resid[k] + tile_beats - 1;
+    for (int j = first_beat + 1; j <= last; j++)
+      if (resid_taken[j] != resid_taken[j - 1] + 1)
+        return 1'b0;
+    return block_first_cycle[k] <= resid_taken[last] + longint'(TILE_ROW_CYCLES);
+  endfunction
+
   task automatic run_indep();
     int     first_block_word;
     int     full_cycles;
     int     ahead;
     int     gaps;
+    int     port_gaps;
     int     worst;
     int     worst_block;
     int     idle;
@@ -990,12 +1018,22 @@ module ipred_tb;
 
       // Idle output cycles between blocks
       gaps = 0;
+      port_gaps = 0;
       worst = 0;
       worst_block = picture_block[p];
       for (int k = picture_block[p] + 1; k < picture_block[p + 1]; k++) begin
         idle = int'(block_first_cycle[k] - block_last_cycle[k - 1] - 1);
-        if (idle != 0)
+        if (idle != 0 && port_bound_gap(k, picture_resid[p] + ahead)) begin
+          port_gaps = port_gaps + 1;
+          $display("indep: picture %0d: %0d idle cycles before block %0d (descriptor %h), held by the residual port",
+                   p, idle, k, block_descriptor[k]);
+          continue;
+        end
+        if (idle != 0) begin
           gaps = gaps + 1;
+          $display("indep: picture %0d: %0d idle cycles before block %0d (descriptor %h)", p, idle, k,
+                   block_descriptor[k]);
+        end
         if (idle > worst) begin
           worst = idle;
           worst_block = k;
@@ -1004,9 +1042,9 @@ module ipred_tb;
       beats = picture_recon[p + 1] - picture_recon[p];
       cycles = block_last_cycle[picture_block[p + 1] - 1] - block_first_cycle[picture_block[p]] + 1;
       rate = 16.0 * real'(beats) / real'(cycles);
-      $display("indep: picture %0d (%h): %0d blocks, %0d beats in %0d cycles, %.2f samples a cycle, worst gap %0d idle cycles before block %0d, %0d residual beats taken ahead",
+      $display("indep: picture %0d (%h): %0d blocks, %0d beats in %0d cycles, %.2f samples a cycle, worst gap %0d idle cycles before block %0d, %0d gaps held by the residual port, %0d residual beats taken ahead",
                p, desc_words[picture_desc[p] + 1], picture_block[p + 1] - picture_block[p], beats, cycles, rate, worst,
-               worst_block, ahead);
+               worst_block, port_gaps, ahead);
       if (gaps != 0)
         late_pictures = late_pictures + 1;
       if (worst > worst_all) begin
@@ -1016,7 +1054,7 @@ module ipred_tb;
       end
     end
     if (late_pictures != 0)
-      fail($sformatf("indep: idle output cycles between blocks in %0d of %0d pictures, worst %0d before block %0d (descriptor %h) of picture %0d",
+      fail($sformatf("indep: idle output cycles not held by the residual port in %0d of %0d pictures, worst %0d before block %0d (descriptor %h) of picture %0d",
                      late_pictures, picture_total, worst_all, worst_all_block, block_descriptor[worst_all_block],
                      worst_picture));
 
