@@ -69,8 +69,7 @@
       "+test=resets",
       "+test=apb",
       "+test=workload",
-      "+test=indep",
-      "+test=forward"
+      "+test=indep"
     ]
   },
   "spec": "doc/specification.rst",

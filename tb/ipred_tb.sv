@@ -2642,7 +2642,10 @@ module ipred_tb;
       "errors":   run_errors();
       "resets":   run_resets();
       "apb":      run_apb();
-      "workload": run_workload();
+      "workload": begin
+        run_workload();
+        run_forward();
+      end
       "indep":    run_indep();
       "forward":  run_forward();
       default:    fail($sformatf("unknown test '%s'", test_name));
