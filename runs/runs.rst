@@ -81,6 +81,10 @@ A dash marks a figure that the run did not reach.
                                           placement
    25    a494c8b                          Global route    -234         -156         +3 tree     0         --     --
                                                           after route  after route  -9 route
+   26    3aed2de                          Detailed        -269         -137         --          --        --     47,403 cells, 50,682 placed
+                                          placement
+   26    3aed2de                          Global route    -274         -196         +8 tree     0         --     --
+                                                          after route  after route  +5 route
    ====  ===============================  ==============  ===========  ===========  ==========  ========  =====  =============================
 
 The records are ``01_first_synthesis.rst``, ``02_first_placement.rst``,
@@ -94,7 +98,7 @@ The records are ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``17_ci_dry_run_97882e8.rst``, ``18_clock_tree_layers.rst``,
 ``19_placement_db2f6ca.rst``, ``20_placement_834cd9d.rst``,
 ``21_placement_6f9e971.rst``, ``22_placement_13620ca.rst``,
-``23_placement_e5ff7bf.rst``, ``24_placement_3a8d79d.rst`` and
-``25_placement_a494c8b.rst``. Run 3 is the
+``23_placement_e5ff7bf.rst``, ``24_placement_3a8d79d.rst``,
+``25_placement_a494c8b.rst`` and ``26_placement_3aed2de.rst``. Run 3 is the
 first in which every bench run passes (loop 8 cycles, 2.0 samples a cycle on
 dependent 4x4 chains) and mutants were drawn (21 of 30 and 16 of 20 caught).
