@@ -498,11 +498,14 @@ laid out only once its shape is known, so the layout gains on the output
 only from the first block of a picture (from its shape to its first output
 beat, 8 cycles in the indep run) and in cycles whose output beat takes no
 residual beat. A tiled column-ordered block (section 4.2) gives its first
-row five cycles after the last beat of its first tile is laid out, and at
-most seven cycles after the port takes that beat while the port takes a
-beat every cycle, so it follows the block ahead without an idle cycle
-only when the layout is that tile's beats and five cycles ahead of the
-output, up to 21 for a 16x16 tile.
+row five cycles after the last beat of its first tile is laid out, so it
+follows the block ahead without an idle cycle only when the layout is that
+tile's beats and five cycles ahead of the output, up to 21 for a 16x16
+tile. A block whose output waits for its first tile leaves at most seven
+cycles after the port takes that tile's last beat, while the port takes a
+beat every cycle. The layout also loses a cycle where a queued beat
+follows the last column pair of a 16-row tile (section 4.2), and a block
+with 16-wide tiles can take one idle cycle more than these limits give.
 
 3.7 Reference filter
 --------------------

@@ -937,16 +937,25 @@ module ipred_tb;
   // Independent block run
   // ================================================================
   // No block of the indep case reads a sample of another block, so every
-  // block must follow the one ahead without an idle output cycle, unless
-  // the residual port holds it back. In each picture the picture and
+  // block must follow the one ahead without an idle output cycle, within
+  // the port limits of specification 3.6. In each picture the picture and
   // superblock starts go first, then the residual beats fill their queue
   // before any block descriptor is offered.
   localparam int TILE_ROW_CYCLES = 7;
 
+  // Idle cycles that a block with 16-wide tiles, a column-ordered block
+  // with residuals 16 or more wide, can take beyond the limits
+  // (specification 3.6)
+  function automatic int wide_tile_cycles(input int k);
+    logic [63:0] word;
+    word = block_descriptor[k];
+    return (word[16] && word[15] && word[57:55] >= 3'd4) ? 1 : 0;
+  endfunction
+
   // A gap is the residual port's only before a tiled column-ordered
-  // block whose first row leaves within TILE_ROW_CYCLES of the port taking
-  // the last beat of its first tile, with every beat since the fill taken
-  // one a cycle
+  // block whose first row leaves within TILE_ROW_CYCLES, and one cycle
+  // more for 16-wide tiles, of the port taking the last beat of its first
+  // tile, with every beat since the fill taken one a cycle
   function automatic bit port_bound_gap(input int k, input int first_beat);
     logic [63:0] word;
     int          tile_beats;
@@ -960,7 +969,7 @@ module ipred_tb;
     for (int j = first_beat + 1; j <= last; j++)
       if (resid_taken[j] != resid_taken[j - 1] + 1)
         return 1'b0;
-    return block_first_cycle[k] <= resid_taken[last] + longint'(TILE_ROW_CYCLES);
+    return block_first_cycle[k] <= resid_taken[last] + longint'(TILE_ROW_CYCLES + wide_tile_cycles(k));
   endfunction
 
   task automatic run_indep();
@@ -969,6 +978,7 @@ module ipred_tb;
     int     ahead;
     int     gaps;
     int     port_gaps;
+    int     wide_gaps;
     int     worst;
     int     worst_block;
     int     idle;
@@ -1019,6 +1029,7 @@ module ipred_tb;
       // Idle output cycles between blocks
       gaps = 0;
       port_gaps = 0;
+      wide_gaps = 0;
       worst = 0;
       worst_block = picture_block[p];
       for (int k = picture_block[p] + 1; k < picture_block[p + 1]; k++) begin
@@ -1026,6 +1037,12 @@ module ipred_tb;
         if (idle != 0 && port_bound_gap(k, picture_resid[p] + ahead)) begin
           port_gaps = port_gaps + 1;
           $display("indep: picture %0d: %0d idle cycles before block %0d (descriptor %h), held by the residual port",
+                   p, idle, k, block_descriptor[k]);
+          continue;
+        end
+        if (idle != 0 && idle <= wide_tile_cycles(k)) begin
+          wide_gaps = wide_gaps + 1;
+          $display("indep: picture %0d: %0d idle cycle before block %0d (descriptor %h), a block with 16-wide tiles",
                    p, idle, k, block_descriptor[k]);
           continue;
         end
@@ -1042,9 +1059,9 @@ module ipred_tb;
       beats = picture_recon[p + 1] - picture_recon[p];
       cycles = block_last_cycle[picture_block[p + 1] - 1] - block_first_cycle[picture_block[p]] + 1;
       rate = 16.0 * real'(beats) / real'(cycles);
-      $display("indep: picture %0d (%h): %0d blocks, %0d beats in %0d cycles, %.2f samples a cycle, worst gap %0d idle cycles before block %0d, %0d gaps held by the residual port, %0d residual beats taken ahead",
+      $display("indep: picture %0d (%h): %0d blocks, %0d beats in %0d cycles, %.2f samples a cycle, worst gap %0d idle cycles before block %0d, %0d gaps held by the residual port, %0d of one cycle before blocks with 16-wide tiles, %0d residual beats taken ahead",
                p, desc_words[picture_desc[p] + 1], picture_block[p + 1] - picture_block[p], beats, cycles, rate, worst,
-               worst_block, port_gaps, ahead);
+               worst_block, port_gaps, wide_gaps, ahead);
       if (gaps != 0)
         late_pictures = late_pictures + 1;
       if (worst > worst_all) begin
@@ -1054,7 +1071,7 @@ module ipred_tb;
       end
     end
     if (late_pictures != 0)
-      fail($sformatf("indep: idle output cycles not held by the residual port in %0d of %0d pictures, worst %0d before block %0d (descriptor %h) of picture %0d",
+      fail($sformatf("indep: idle output cycles beyond the port limits in %0d of %0d pictures, worst %0d before block %0d (descriptor %h) of picture %0d",
                      late_pictures, picture_total, worst_all, worst_all_block, block_descriptor[worst_all_block],
                      worst_picture));
 
