@@ -473,13 +473,14 @@ write_db $build_dir/cts/tree.odb
 
 # Hold is repaired at the fast corner with a small margin, with the
 # kit's delay cells freed for it, because the 300 ps hold uncertainty
-# of pclk takes many plain buffers a path. A bounded setup pass at the
-# slow corner then shortens the worst paths only, and its last pass
-# over every endpoint is skipped to bound the run time.
+# of pclk takes many plain buffers a path. Setup is then repaired at
+# the slow corner on every failing endpoint, not on the worst path
+# alone: on the tree of run 26 the worst-path repair stopped at
+# -234.6 ps with a TNS of -147.8 ns.
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 set_flow_dont_use
-repair_timing -setup -repair_tns 0 -max_passes 20 -skip_last_gasp
+repair_timing -setup -repair_tns 100 -max_passes 100
 
 detailed_placement
 optimize_mirroring

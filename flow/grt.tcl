@@ -38,6 +38,27 @@ global_route \
 estimate_parasitics -global_routing
 
 # ------------------------------------------------------------------
+# Repair on global-route parasitics
+# ------------------------------------------------------------------
+
+# Routed wires are longer than the placement estimate (run 26: -234.6 ps
+# after the tree, -274.1 ps after global route), so setup is repaired
+# again on every failing endpoint, then hold at the fast corner with the
+# delay cells freed. The moved and added cells are legalized with the
+# rule padding, and only their nets are routed again.
+source $build_dir/rules/padding.tcl
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -max_passes 100
+unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 5
+set_flow_dont_use
+detailed_placement
+global_route -end_incremental \
+  -congestion_report_file $build_dir/grt/congestion_repair.rpt \
+  -verbose
+estimate_parasitics -global_routing
+
+# ------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------
 
