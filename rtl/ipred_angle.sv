@@ -1120,7 +1120,18 @@ module ipred_angle
   params_t decoded;
   params_t params_q;
 
-  assign decoded = decode(picture, blk);
+  // Local copy of the picture settings, a cycle behind the sequencer's
+  // register, so that the decode starts beside this unit. The sequencer
+  // loads a picture only with the pipeline drained, and its first block
+  // reaches this unit many cycles later, so the copy equals the register
+  // whenever a block is offered (assertion below).
+  picture_t picture_q;
+
+  always_ff @(posedge clk) begin
+    picture_q <= picture;
+  end
+
+  assign decoded = decode(picture_q, blk);
 
   logic [2:0] take_tile_w;
   logic [2:0] take_tile_h;
@@ -2859,5 +2870,15 @@ module ipred_angle
       s3_cross[l*10 +: 10]         <= s2_cross[l];
     end
   end
+
+`ifndef SYNTHESIS
+  // The decode takes the local copy of the picture settings
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!blk_valid || (picture_q == picture))
+        else $error("angle: block offered while the picture copy differs from the sequencer's register");
+    end
+  end
+`endif
 
 endmodule
