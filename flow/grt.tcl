@@ -43,18 +43,28 @@ estimate_parasitics -global_routing
 
 # Routed wires are longer than the placement estimate (run 26: -234.6 ps
 # after the tree, -274.1 ps after global route), so setup is repaired
-# again on every failing endpoint, then hold at the fast corner with the
-# delay cells freed. The moved and added cells are legalized with the
-# rule padding, and only their nets are routed again.
+# again on every failing endpoint. The moved and added cells are
+# legalized with the rule padding, and only their nets are routed again.
+# That reroutes the leaf clock nets of moved flip-flops: in run 27 hold
+# met before the reroute and missed by 9.4 ps after it, so hold is
+# repaired in a second round, on the rerouted clock nets, at the fast
+# corner with the delay cells freed.
 source $build_dir/rules/padding.tcl
 global_route -start_incremental
 repair_timing -setup -repair_tns 100 -max_passes 100
+detailed_placement
+global_route -end_incremental \
+  -congestion_report_file $build_dir/grt/congestion_repair.rpt \
+  -verbose
+estimate_parasitics -global_routing
+
+global_route -start_incremental
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 5
 set_flow_dont_use
 detailed_placement
 global_route -end_incremental \
-  -congestion_report_file $build_dir/grt/congestion_repair.rpt \
+  -congestion_report_file $build_dir/grt/congestion_hold.rpt \
   -verbose
 estimate_parasitics -global_routing
 
