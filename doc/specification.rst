@@ -1303,9 +1303,13 @@ Once the tree is built, the port budgets are read again against the mean
 arrival of the built tree, and the clocks are propagated. Hold is then
 repaired at the fast corner with a margin of 10 ps, with the kit's delay
 cells allowed, because the 300 ps hold uncertainty of ``pclk`` would
-otherwise take many plain buffers a path. A bounded setup repair at the
-slow corner follows. Both corners are loaded in one session, which is
-exact here because neither clock is divided.
+otherwise take many plain buffers a path. A setup repair of every
+failing endpoint at the slow corner follows. After global route, setup is
+repaired again on every failing endpoint with the global-route
+parasitics, the moved cells are legalized and their nets routed again,
+and hold is repaired in a second round on the rerouted leaf clock nets.
+Both corners are loaded in one session, which is exact here because
+neither clock is divided.
 
 7 Verification
 ==============

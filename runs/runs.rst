@@ -85,6 +85,13 @@ A dash marks a figure that the run did not reach.
                                           placement
    26    3aed2de                          Global route    -274         -196         +8 tree     0         --     --
                                                           after route  after route  +5 route
+   27    d59871f (RTL of 453f09e),        Global route    -177         -127         +8 tree     0         --     --
+         repair of every failing                          after route  after route  -9 route
+         endpoint
+   28    cd347ee                          Detailed        -219         -103         --          --        --     47,323 cells, 50,571 placed
+                                          placement
+   28    cd347ee and f03837b              Global route    -185         -133         +9 tree     0         --     --
+                                                          after route  after route  +5 route
    ====  ===============================  ==============  ===========  ===========  ==========  ========  =====  =============================
 
 The records are ``01_first_synthesis.rst``, ``02_first_placement.rst``,
@@ -99,6 +106,7 @@ The records are ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``19_placement_db2f6ca.rst``, ``20_placement_834cd9d.rst``,
 ``21_placement_6f9e971.rst``, ``22_placement_13620ca.rst``,
 ``23_placement_e5ff7bf.rst``, ``24_placement_3a8d79d.rst``,
-``25_placement_a494c8b.rst`` and ``26_placement_3aed2de.rst``. Run 3 is the
+``25_placement_a494c8b.rst``, ``26_placement_3aed2de.rst``,
+``27_repair_453f09e.rst`` and ``28_placement_cd347ee.rst``. Run 3 is the
 first in which every bench run passes (loop 8 cycles, 2.0 samples a cycle on
 dependent 4x4 chains) and mutants were drawn (21 of 30 and 16 of 20 caught).
